@@ -82,7 +82,7 @@ First review
      - Scan shifting would write random data into every macro.
      - low
      - Every memory enable is forced off while scan_mode is 1.
-     - scan shift simulation (make scan-shift) for the shifting; the forced-off enables cannot be seen from the ports and are not simulated yet
+     - scan shift simulation (make scan-shift), which also watches every macro's memory enable at every macro clock edge while shifting
    * - 14
      - A port path through logic would make the port budgets depend on placement.
      - low

@@ -1,5 +1,16 @@
 CHECKS_DIR := tests/checks
+
+# the netlist under test: the placed one in ci, the routed one with NETLIST_STAGE=final
+NETLIST_STAGE ?= layout
+ifeq ($(NETLIST_STAGE),final)
+CHECK_NETLIST = $(FINAL_NETLIST)
+CHECKS_BUILD := build/checks/final
+else ifeq ($(NETLIST_STAGE),layout)
+CHECK_NETLIST = $(LAYOUT_NETLIST)
 CHECKS_BUILD := build/checks
+else
+$(error NETLIST_STAGE must be layout or final)
+endif
 CHAIN_LIST := $(FLOW_DIR)/scan_chains.txt
 
 include tools/simulation.mk
@@ -9,7 +20,7 @@ CHECK_MODELS := +define+FUNCTIONAL $(CELLS)/verilog/sg13g2_udp.v $(CELLS)/verilo
     $(MACROS:%=$(SRAMS)/verilog/%.v) $(SRAMS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SRAMS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 RTL_MODELS = +define+LANES=$(LANES) $(CHECK_MODELS) $(RTL_SOURCES)
-NETLIST_MODELS = +define+NETLIST $(CHECK_MODELS) $(LAYOUT_NETLIST)
+NETLIST_MODELS = +define+NETLIST $(CHECK_MODELS) $(CHECK_NETLIST)
 
 # $(call write_list,folder,words)
 write_list = mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f
@@ -37,10 +48,10 @@ endef
 # $(call need_layout,files)
 define need_layout
 	@for file in $(1); do \
-	    test -f $$file || { echo "$@: FAIL, $$file is missing (make place)"; exit 1; }; done
+	    test -f $$file || { echo "$@: FAIL, $$file is missing (make place or make final)"; exit 1; }; done
 endef
 
-.PHONY: reset-x reset-x-fault reset-x-netlist reset-x-netlist-fault scan-shift scan-shift-fault \
+.PHONY: reset-x reset-x-fault reset-x-netlist reset-x-netlist-fault scan-shift scan-shift-fault scan-shift-memory-fault \
     echo-latency-netlist echo-latency-netlist-fault
 
 # known control outputs after each reset
@@ -53,39 +64,47 @@ reset-x-fault:
 	$(call run_fault,reset-x,$(CHECKS_BUILD)/$@,$(call SIMULATE,$(CHECKS_BUILD)/$@/files.f,reset_x_tb),s_axis_tready is,a held core reset)
 
 reset-x-netlist:
-	$(call need_layout,$(LAYOUT_NETLIST))
+	$(call need_layout,$(CHECK_NETLIST))
 	@$(call write_list,$(CHECKS_BUILD)/$@,$(NETLIST_MODELS) $(CHECKS_DIR)/reset_x_tb.sv)
 	$(call run_check,reset-x,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,reset_x_tb))
 
 reset-x-netlist-fault:
-	$(call need_layout,$(LAYOUT_NETLIST))
+	$(call need_layout,$(CHECK_NETLIST))
 	@$(call write_list,$(CHECKS_BUILD)/$@,+define+HOLD_CORE_RESET $(NETLIST_MODELS) $(CHECKS_DIR)/reset_x_tb.sv)
 	$(call run_fault,reset-x,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,reset_x_tb),s_axis_tready is,a held core reset)
 
-# shift through every chain of the placed netlist
+# shift through every chain of the netlist
 scan-shift:
-	$(call need_layout,$(LAYOUT_NETLIST) $(CHAIN_LIST))
-	@$(call write_list,$(CHECKS_BUILD)/$@,+incdir+$(CHECKS_BUILD)/$@ $(CHECK_MODELS) $(LAYOUT_NETLIST) \
+	$(call need_layout,$(CHECK_NETLIST) $(CHAIN_LIST))
+	@$(call write_list,$(CHECKS_BUILD)/$@,+incdir+$(CHECKS_BUILD)/$@ $(CHECK_MODELS) $(CHECK_NETLIST) \
 	    $(CHECKS_DIR)/scan_shift_tb.sv)
 	@python3 $(CHECKS_DIR)/chain_lengths.py $(CHAIN_LIST) $(CHECKS_BUILD)/$@/chain_lengths.svh
 	$(call run_check,scan-shift,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,scan_shift_tb))
 
 # the last flop of the list is left out, so one chain is expected one flop short
 scan-shift-fault:
-	$(call need_layout,$(LAYOUT_NETLIST) $(CHAIN_LIST))
-	@$(call write_list,$(CHECKS_BUILD)/$@,+incdir+$(CHECKS_BUILD)/$@ $(CHECK_MODELS) $(LAYOUT_NETLIST) \
+	$(call need_layout,$(CHECK_NETLIST) $(CHAIN_LIST))
+	@$(call write_list,$(CHECKS_BUILD)/$@,+incdir+$(CHECKS_BUILD)/$@ $(CHECK_MODELS) $(CHECK_NETLIST) \
 	    $(CHECKS_DIR)/scan_shift_tb.sv)
 	sed '$$d' $(CHAIN_LIST) > $(CHECKS_BUILD)/$@/scan_chains.txt
 	@python3 $(CHECKS_DIR)/chain_lengths.py $(CHECKS_BUILD)/$@/scan_chains.txt $(CHECKS_BUILD)/$@/chain_lengths.svh
 	$(call run_fault,scan-shift,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,scan_shift_tb),chain [0-9]* of,a chain one flop short)
 
-# echo bus latency on the placed netlist
+# test mode held off while shifting, so the enable flops reach the macros
+scan-shift-memory-fault:
+	$(call need_layout,$(CHECK_NETLIST) $(CHAIN_LIST))
+	@$(call write_list,$(CHECKS_BUILD)/$@,+define+SCAN_MODE_OFF +incdir+$(CHECKS_BUILD)/$@ $(CHECK_MODELS) \
+	    $(CHECK_NETLIST) $(CHECKS_DIR)/scan_shift_tb.sv)
+	@python3 $(CHECKS_DIR)/chain_lengths.py $(CHAIN_LIST) $(CHECKS_BUILD)/$@/chain_lengths.svh
+	$(call run_fault,scan-shift,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,scan_shift_tb),memory enabled during shift,memory enables left on in shift)
+
+# echo bus latency on the netlist
 echo-latency-netlist:
-	$(call need_layout,$(LAYOUT_NETLIST))
+	$(call need_layout,$(CHECK_NETLIST))
 	@$(call write_list,$(CHECKS_BUILD)/$@,$(NETLIST_MODELS) $(CHECKS_DIR)/echo_latency_tb.sv)
 	$(call run_check,echo-latency,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,echo_latency_tb))
 
 echo-latency-netlist-fault:
-	$(call need_layout,$(LAYOUT_NETLIST))
+	$(call need_layout,$(CHECK_NETLIST))
 	@$(call write_list,$(CHECKS_BUILD)/$@,+define+ECHO_LATENCY=3 $(NETLIST_MODELS) $(CHECKS_DIR)/echo_latency_tb.sv)
 	$(call run_fault,echo-latency,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,echo_latency_tb),cycle [0-9]*,an expected latency of 3)

@@ -49,7 +49,11 @@ module scan_shift_tb;
     .echo_out_data(echo_out_data),
     .echo_out_valid(echo_out_valid),
     .scan_en(1'b1),
+`ifdef SCAN_MODE_OFF
+    .scan_mode(1'b0),
+`else
     .scan_mode(1'b1),
+`endif
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -76,6 +80,10 @@ module scan_shift_tb;
 
     check();
   end
+
+  // memory enables, counted by the monitors bound to every macro
+  int memory_enables = 0;
+  int memory_edges = 0;
 
   // scan_out[k] at cycle j holds what scan_in[k] had at cycle j - length
   task automatic check();
@@ -109,6 +117,15 @@ module scan_shift_tb;
     end
 
     $display("scan-shift: %0d chains, %0d cycles, %0d bits compared", CHAINS, CYCLES, compared);
+    $display("scan-shift: %0d macro clock edges, %0d with a memory enable not low", memory_edges, memory_enables);
+    if (memory_edges == 0) begin
+      $display("scan-shift: memory enables were not seen, no macro clock edge");
+      errors++;
+    end
+    if (memory_enables != 0) begin
+      $display("scan-shift: memory enabled during shift");
+      errors++;
+    end
     if (errors == 0) begin
       $display("scan-shift: PASS");
       $finish;
@@ -118,3 +135,26 @@ module scan_shift_tb;
   endtask
 
 endmodule
+
+// shifting must never enable a macro, so every enable must be exactly 0 at every macro clock edge
+module memory_enable_monitor (
+  input logic clock,
+  input logic enable
+);
+
+  always @(posedge clock) begin
+    scan_shift_tb.memory_edges++;
+    if (enable !== 1'b0) begin
+      if (scan_shift_tb.memory_enables < 5)
+        $display("scan-shift: memory enable is %b at %0t ns in %m", enable, $time);
+      scan_shift_tb.memory_enables++;
+    end
+  end
+
+endmodule
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist memory_enable_monitor read_port (.clock(A_CLK), .enable(A_MEN));
+bind RM_IHPSG13_2P_256x32_c2_bm_bist memory_enable_monitor write_port (.clock(B_CLK), .enable(B_MEN));
+bind RM_IHPSG13_1P_512x32_c2_bm_bist memory_enable_monitor port (.clock(A_CLK), .enable(A_MEN));
+bind RM_IHPSG13_1P_256x64_c2_bm_bist memory_enable_monitor port (.clock(A_CLK), .enable(A_MEN));
+bind RM_IHPSG13_1P_64x64_c2_bm_bist memory_enable_monitor port (.clock(A_CLK), .enable(A_MEN));
