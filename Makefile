@@ -155,6 +155,23 @@ early: $(PLACED_DEF)
 signoff: final floorplan-check
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
+# feed points for the IR-drop analysis, where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
+# The chip runs its straps east-west, VDD and VSS in turn every 100.8 um, as the integration notes give.
+POWER_SOURCES := signoff/power_sources.toml
+POWER_SOURCES_ARGS := --pitch 201.6 --first VDD 100.8 --first VSS 201.6
+
+.PHONY: power-sources power-sources-check
+power-sources: $(FINAL_DEF)
+	python3 scripts/power_sources.py --def $(FINAL_DEF) $(POWER_SOURCES_ARGS) --out $(POWER_SOURCES)
+
+# the committed feed points must follow the routed grid
+power-sources-check: $(FINAL_DEF)
+	@mkdir -p build/power
+	python3 scripts/power_sources.py --def $(FINAL_DEF) $(POWER_SOURCES_ARGS) --out build/power/power_sources.toml
+	@diff -q $(POWER_SOURCES) build/power/power_sources.toml > /dev/null \
+	    || { echo "power-sources-check: $(POWER_SOURCES) differs from the routed grid (make power-sources)"; exit 1; }
+	@echo "power-sources-check: $(POWER_SOURCES) matches the routed grid"
+
 # continuous integration
 .PHONY: cases-check ci clean
 cases-check: cases
@@ -163,7 +180,7 @@ cases-check: cases
 
 CI_STEPS := cases-check test-addressing !test-addressing-fault function reset-x !reset-x-fault synth eqcheck place \
     eqcheck:EQ_SOURCE=layout early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
-    scan-shift !scan-shift-fault echo-latency-netlist !echo-latency-netlist-fault \
+    scan-shift !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault \
     final route-check !route-check-fault eqcheck:EQ_SOURCE=final
 
 ci:

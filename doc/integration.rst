@@ -54,6 +54,9 @@ Power
 
 The block's supply pins are its TopMetal1 straps, 8 um wide at a pitch of 50.4 um.
 The chip must connect them from TopMetal2 straps that cross them, and the static IR drop of the block, 2 % per rail, is counted from those crossings.
+The block's figure assumes chip straps that run east-west, VDD and VSS in turn every 100.8 um, so each net every 201.6 um, with the first VDD strap at 100.8 um and the first VSS strap at 201.6 um above the block's south edge, each joined to every block strap of its net that it crosses.
+That gives 408 feed points a net, which signoff/power_sources.toml lists (written by ``make power-sources`` from the routed DEF).
+A chip grid with a wider pitch feeds the block at fewer points and must be analysed again.
 The chip's own drop above TopMetal1 adds to the block's, so the chip's budget must leave the block its share.
 
 Clocks and resets
