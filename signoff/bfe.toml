@@ -1,5 +1,7 @@
-include = "signoff/bfe.limits.toml"
+include = ["signoff/bfe.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# the gate-level runs and the decks of a 2.6 x 1.6 mm block outlast the default time-outs
+patience = 3
 
 [files]
 synth = "build/synth/bfe.v"
@@ -52,3 +54,11 @@ reason = "scan flops replace the plain flops and the chains are stitched by plac
 
 [power]
 mode = "func"
+workload = "test=workload"
+# the steady stream of 2,048-point lines, after the table fill and the first line's load
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
+# the extra rules run on one core for over an hour at this size, and a release leaves them out
+[decks]
+extra_rules = false
