@@ -1,0 +1,101 @@
+CLOCK_CHECKS_DIR := build/clock_checks
+CLOCK_DB := $(FLOW_DIR)/final.odb
+CLOCK_SPEF := $(CLOCK_CHECKS_DIR)/final.spef
+CLOCK_RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+CLOCK_CORNERS := slow typ fast
+CLOCK_MODES := func shift
+CLOCK_LIBS_slow = $(LIBS_SLOW)
+CLOCK_LIBS_typ = $(LIBS_TYP)
+CLOCK_LIBS_fast = $(LIBS_FAST)
+
+# targets of the specification
+CLOCK_SLEW_LIMIT := 0.5
+CLOCK_INSERTION_LIMIT := 3.0
+CLOCK_SPREAD_LIMIT := 0.6
+CLOCK_TRUNK_LAYERS := Metal4 Metal5
+
+CLOCK_ENV = env CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) SDC=$(SDC) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT)
+CLOCK_LAYERS_ENV = env CLOCK_DB=$(CLOCK_DB) TECH_LEF=$(TECH_LEF) CLOCK_TRUNK_LAYERS="$(CLOCK_TRUNK_LAYERS)"
+
+.PHONY: clock-slew clock-latency clock-layers clock-slew-fault clock-latency-fault clock-layers-fault
+
+# parasitics of the routed wires, read by every corner. The kit's rules hold a single model, so the
+# corners differ only in their cell and memory views.
+$(CLOCK_SPEF): $(CLOCK_DB) scripts/check_clock_extract.tcl
+	@mkdir -p $(@D)
+	env CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$@.part CLOCK_RC_RULES=$(CLOCK_RC_RULES) \
+	    $(PNR) scripts/check_clock_extract.tcl > $(CLOCK_CHECKS_DIR)/extract.log 2>&1 \
+	    || { tail -n 20 $(CLOCK_CHECKS_DIR)/extract.log; exit 1; }
+	mv $@.part $@
+
+# $(call clock_session,check,folder,corner,mode,fault)
+# one session for a corner and mode, which sets failed unless the check ran to its end and passed
+define clock_session
+status=0; $(CLOCK_ENV) CLOCK_CHECK=$(1) CLOCK_CORNER=$(3) CLOCK_MODE=$(4) CLOCK_LIBS="$(CLOCK_LIBS_$(3))" \
+    CLOCK_FAULT=$(5) $(PNR) scripts/check_clocks.tcl > $(2)/$(3).$(4).rpt 2>&1 || status=$$?; \
+grep -E '^(fault|PASS|MISS|check_clocks)' $(2)/$(3).$(4).rpt || true; \
+if ! grep -q '^check_clocks: ' $(2)/$(3).$(4).rpt; then tail -n 20 $(2)/$(3).$(4).rpt; \
+    echo "$@: the session at $(3) in $(4) mode did not finish (exit $$status)"; failed=1; \
+elif (( status != 0 )); then failed=1; fi;
+endef
+
+# $(call clock_sessions,check)
+define clock_sessions
+	@mkdir -p $(CLOCK_CHECKS_DIR)/$(1)
+	@failed=0; $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),\
+	    $(call clock_session,$(1),$(CLOCK_CHECKS_DIR)/$(1),$(corner),$(mode),))) exit $$failed
+endef
+
+# $(call clock_fault,check,fault,expected line,what)
+# fails when the check reports the planted fault, and passes otherwise, so that ci can invert it
+define clock_fault
+	@mkdir -p $(CLOCK_CHECKS_DIR)/fault/$(2)
+	@failed=0; $(call clock_session,$(1),$(CLOCK_CHECKS_DIR)/fault/$(2),slow,func,$(2)) \
+	    if (( failed != 0 )) && grep -qE '$(3)' $(CLOCK_CHECKS_DIR)/fault/$(2)/slow.func.rpt; then \
+	        echo "$@: the check failed on $(4), as it must"; exit 1; fi; \
+	    echo "$@: the check did not report $(4)"
+endef
+
+# slew at every pin of both clock trees
+clock-slew: $(CLOCK_SPEF)
+	$(call clock_sessions,slew)
+
+# insertion delay and spread of the arrivals at the register and macro clock pins
+clock-latency: $(CLOCK_SPEF)
+	$(call clock_sessions,latency)
+
+# the weakest buffer on the longest trunk net
+clock-slew-fault: $(CLOCK_SPEF)
+	$(call clock_fault,slew,weak_buffer,^MISS slew .* [1-9][0-9]* over,a weak trunk buffer)
+
+# a delay cell in place of a buffer inside the tree
+clock-latency-fault: $(CLOCK_SPEF)
+	$(call clock_fault,latency,delay_cell,^MISS latency .*spread over,a delay cell in the tree)
+
+# layers, widths and spacing of the clock nets, with the report for chip integration
+CLOCK_LAYERS_REPORT := $(CLOCK_CHECKS_DIR)/clock_layers.rpt
+
+clock-layers: $(CLOCK_LAYERS_REPORT)
+
+$(CLOCK_LAYERS_REPORT): $(CLOCK_DB) scripts/check_clock_layers.tcl $(TECH_LEF)
+	@mkdir -p $(CLOCK_CHECKS_DIR)
+	@status=0; $(CLOCK_LAYERS_ENV) CLOCK_LAYERS_REPORT=$@ $(PNR) \
+	    scripts/check_clock_layers.tcl > $(CLOCK_CHECKS_DIR)/clock_layers.log 2>&1 || status=$$?; \
+	    grep -E '^(PASS|MISS|check_clock_layers)' $(CLOCK_CHECKS_DIR)/clock_layers.log || true; \
+	    if ! grep -q '^check_clock_layers: ' $(CLOCK_CHECKS_DIR)/clock_layers.log; then \
+	        tail -n 20 $(CLOCK_CHECKS_DIR)/clock_layers.log; \
+	        echo "$@: the check did not finish (exit $$status)"; exit 1; fi; \
+	    exit $$status
+
+# the same check with a 50 um Metal2 wire added to a trunk net in the session
+clock-layers-fault: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_CHECKS_DIR)/fault/lower_wire
+	@status=0; $(CLOCK_LAYERS_ENV) CLOCK_FAULT=lower_wire \
+	    CLOCK_LAYERS_REPORT=$(CLOCK_CHECKS_DIR)/fault/lower_wire/clock_layers.rpt $(PNR) scripts/check_clock_layers.tcl \
+	    > $(CLOCK_CHECKS_DIR)/fault/lower_wire/clock_layers.log 2>&1 || status=$$?; \
+	    grep -E '^(fault|MISS|check_clock_layers)' $(CLOCK_CHECKS_DIR)/fault/lower_wire/clock_layers.log || true; \
+	    if (( status != 0 )) && grep -qE '^MISS clock_layers .*: 50.00 um on Metal2' \
+	        $(CLOCK_CHECKS_DIR)/fault/lower_wire/clock_layers.log; then \
+	        echo "$@: the check failed on the Metal2 wire, as it must"; exit 1; fi; \
+	    echo "$@: the check did not report the Metal2 wire"
