@@ -110,6 +110,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 -include tests/addressing/addressing.mk
 OPENROAD := openroad
 -include flow/flow.mk
+-include scripts/clock_checks.mk
+-include flow/handoff.mk
 -include tests/checks/checks.mk
 
 # equivalence of a netlist with the RTL
@@ -140,7 +142,9 @@ build/eq/$(EQ_NAME).proved: build/eq/$(EQ_NAME).sha256 $(EQ_NETLIST)
 # sign-off runs
 SIGNOFF_CONFIG := signoff/bfe.toml
 
-.PHONY: bench function early signoff
+SIGNOFF_THREADS := 8
+
+.PHONY: bench function early signoff signoff-run
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
@@ -152,8 +156,9 @@ early: $(PLACED_DEF)
 	$(if $(PLACED_DEF),,$(error PLACED_DEF is not defined by the layout fragment))
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS)
 
-signoff: final floorplan-check
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# the whole sign-off run, about 40 minutes at this size
+signoff-run: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 
 # feed points for the IR-drop analysis, where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
 # The chip runs its straps east-west, VDD and VSS in turn every 100.8 um, as the integration notes give.
@@ -181,20 +186,37 @@ cases-check: cases
 CI_STEPS := cases-check test-addressing !test-addressing-fault function reset-x !reset-x-fault synth eqcheck place \
     eqcheck:EQ_SOURCE=layout early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
     scan-shift !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault \
-    final route-check !route-check-fault eqcheck:EQ_SOURCE=final
+    final route-check !route-check-fault eqcheck:EQ_SOURCE=final clock-slew !clock-slew-fault \
+    clock-latency !clock-latency-fault clock-layers !clock-layers-fault handoff !handoff-liberty-check-fault \
+    !handoff-corners-check-fault !handoff-lef-check-fault !handoff-sdc-check-fault
 
-ci:
+# from a clean checkout to GDS, the whole sign-off run and the project's own checks on the routed block
+SIGNOFF_STEPS := final floorplan-check route-check power-sources-check clock-slew clock-latency clock-layers \
+    reset-x-netlist:NETLIST_STAGE=final scan-shift:NETLIST_STAGE=final echo-latency-netlist:NETLIST_STAGE=final \
+    handoff signoff-run
+
+# $(call run_steps,name,steps): each step is a target with an optional make variable after a colon, and a
+# leading ! for a fault target that must fail. Every step runs, and the list fails when one does.
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(2); do \
 	    target=$${step#!}; target=$${target%%:*}; \
 	    words=""; if [[ $$step == *:* ]]; then words=$${step#*:}; fi; \
-	    echo "ci: make $$target $$words"; \
+	    echo "$(1): make $$target $$words"; \
 	    if $(MAKE) --no-print-directory $$target $$words; then outcome=0; else outcome=1; fi; \
 	    if [[ $$step == !* ]]; then outcome=$$((1 - outcome)); fi; \
-	    if (( outcome == 0 )); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: FAILED $$step"; fi; \
+	    if (( outcome == 0 )); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$(1): FAILED $$step"; fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "$(1): $$passed passed, $$failed failed"; \
 	(( failed == 0 ))
+endef
+
+ci:
+	$(call run_steps,ci,$(CI_STEPS))
+
+signoff:
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 clean:
-	rm -rf $(GRADE_DIR) $(SYNTH_DIR) build/eq build/signoff $(FLOW_DIR)
+	rm -rf $(GRADE_DIR) $(SYNTH_DIR) build/eq build/signoff $(FLOW_DIR) build/clock_checks build/handoff build/checks \
+	    build/power
