@@ -81,3 +81,12 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      -
      - 0
      -
+   * - :doc:`signoff_whole`
+     - d23d9f0
+     - whole sign-off run
+     - +0.206 (func, slow)
+     - 0
+     - +0.286 / +0.049 (func)
+     - 0
+     - 0
+     - 1.578

@@ -29,12 +29,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "echo_rst_n"]
-modes = ["shift"]
-reason = "scan_mode holds both synchronized resets inactive in shift, so the raw resets reach only the first synchronizer stages, which shift like any other flop"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
