@@ -321,6 +321,14 @@ Placement, scan, the clock trees and hold repair add about 15 to 25 % to that, w
 With LANES = 2 the design synthesizes to 49,335 cells with nine macros, and it elaborates, synthesizes and passes the bench at that value too.
 Synthesis keeps module borders, so that registers of equal value in different lanes are not merged and the netlist can be proved equal to the RTL register by register.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit 98207e2, its last change, which guarded the stream buffers' read index.
+A later change to rtl/ needs a reason from a report, a review or a failing test, and its commit names that reason.
+At the freeze the synthesized design has 76,319 cells (72,355 logic cells), 1.225 mm2 of cell area and 1.326 mm2 of macros.
+At 62 % starting utilization that gives the fixed outline: a core of 2566.08 x 1602.72 um (4.113 mm2, 1.601:1) and a die of 2586.24 x 1625.40 um (4.204 mm2).
+
 Floorplan
 ---------
 
