@@ -12,6 +12,7 @@ EQ_VERSION := $(shell $(EQ_TOOL) --version 2>/dev/null)
 # layout
 PNR := $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 PNR_HOOKS := tools/hooks
+PNR_HOOK_FILES := $(PNR_HOOKS)/layout.tcl
 
 # simulation: $(call SIMULATE,file list,top)
 SIM := $(SIM_TOOL) sim
