@@ -1,6 +1,7 @@
 set stage_input 6_place_detail.odb
 source flow/load.tcl
 source flow/report.tcl
+source $::env(LAYOUT_HOOKS)
 source $::env(CLOCK_NDR)
 
 # tie trees
@@ -116,7 +117,7 @@ foreach net [$block getNets] {
     lappend trunk_nets [sta::db_net_to_sta $net]
   }
 }
-set_net_routing -layers $clock_layers $trunk_nets
+route_on_layers $clock_layers $trunk_nets
 puts "trunk nets: [llength $trunk_nets] on $clock_layers with $trunk_rule"
 
 # port budgets follow the tree

@@ -6,13 +6,13 @@ PICTURE := runs/bfe_placed.png
 PICTURE_WIDTH := 1200
 
 FLOW_COMMON := flow/load.tcl flow/report.tcl $(FLOW_SETTINGS) $(LIBS_SLOW) $(LIBS_FAST) $(SDC) $(GRADE_SDC) \
-    /opt/signoff/sdc.tcl tools/tools.mk flow/flow.mk
+    /opt/signoff/sdc.tcl tools/tools.mk $(PNR_HOOK_FILES) flow/flow.mk
 FLOW_WORDS := $(PNR_VERSION) $(THREADS) $(SDC_MODE) $(LANES)
 
 FLOW_ENV = env FLOW_DIR=$(FLOW_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) TOP=$(TOP) \
     TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
     LIBS_SLOW="$(LIBS_SLOW)" LIBS_FAST="$(LIBS_FAST)" SDC=$(SDC) BFE_SDC_MODE=$(SDC_MODE) \
-    SYNTH_NETLIST=$(SYNTH_NETLIST)
+    SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_HOOKS=$(PNR_HOOKS)/layout.tcl
 
 # $(call run_stage,script,stage)
 define run_stage
@@ -118,7 +118,7 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CELL_GDS := $(CELLS)/gds/sg13g2_stdcell.gds
 MACRO_GDS := $(MACROS:%=$(SRAMS)/gds/%.gds)
 
-.PHONY: cts global-route route gds final routed-picture
+.PHONY: cts global-route route eco gds final routed-picture
 
 cts: $(FLOW_DIR)/7_cts.odb
 	@head -n 2 $(FLOW_DIR)/reports/7_cts.rpt
@@ -132,7 +132,10 @@ global-route: $(FLOW_DIR)/8_grt.odb
 route: $(FINAL_DEF)
 	@head -n 2 $(FLOW_DIR)/reports/final.rpt
 	@head -n 2 $(FLOW_DIR)/reports/final.clock.rpt
-	@grep -E '^(antenna violations|router violations|wiring faults|macro hold)' $(FLOW_DIR)/logs/9_route.log
+	@grep -E '^(eco: |antenna violations|router violations|wiring faults|macro hold)' $(FLOW_DIR)/logs/10_eco.log
+
+eco: $(FLOW_DIR)/10_eco.odb
+	@cat $(FLOW_DIR)/reports/10_eco.rpt
 
 gds: $(FINAL_GDS)
 
@@ -153,13 +156,25 @@ $(FLOW_DIR)/8_grt.sha256: FORCE $(FLOW_DIR)/7_cts.odb
 $(FLOW_DIR)/8_grt.odb: $(FLOW_DIR)/8_grt.sha256
 	$(call run_stage,global_route,8_grt)
 
-# detailed route, antennas, fill and the final database, DEF and netlist
+# detailed route, antennas and fill
 $(FLOW_DIR)/9_route.sha256: FORCE $(FLOW_DIR)/8_grt.odb
 	$(call content_stamp,flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/8_grt.odb,$(FLOW_WORDS) $(FILL_CELLS))
 
-$(FLOW_DIR)/9_route.odb $(FLOW_DIR)/final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: FLOW_ENV += FILL_CELLS="$(FILL_CELLS)"
-$(FLOW_DIR)/9_route.odb $(FLOW_DIR)/final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(FLOW_DIR)/9_route.sha256
+$(FLOW_DIR)/9_route.odb: FLOW_ENV += FILL_CELLS="$(FILL_CELLS)"
+$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/9_route.sha256
 	$(call run_stage,route,9_route)
+
+# repair of what timing and limits still miss on extracted wires, then the final database, DEF and
+# netlist. ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ns), from the command line, raise the repair targets
+# for a trial.
+ECO_WORDS = $(FILL_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+
+$(FLOW_DIR)/10_eco.sha256: FORCE $(FLOW_DIR)/9_route.odb
+	$(call content_stamp,flow/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_route.odb,$(FLOW_WORDS) $(ECO_WORDS))
+
+$(FLOW_DIR)/10_eco.odb $(FLOW_DIR)/final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: FLOW_ENV += FILL_CELLS="$(FILL_CELLS)"
+$(FLOW_DIR)/10_eco.odb $(FLOW_DIR)/final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(FLOW_DIR)/10_eco.sha256
+	$(call run_stage,eco,10_eco)
 
 # GDS with the kit's cell and memory layouts
 $(FLOW_DIR)/gds.sha256: FORCE $(FINAL_DEF)
@@ -185,15 +200,15 @@ $(ROUTED_PICTURE): $(FLOW_DIR)/routed_picture.sha256
 # router markers, antennas, wiring and slack of the routed design
 .PHONY: route-check route-check-fault
 route-check: $(FINAL_DEF)
-	bash scripts/route_check.sh $(FLOW_DIR)/logs/9_route.log $(FLOW_DIR)/reports/final.rpt
+	bash scripts/route_check.sh $(FLOW_DIR)/logs/10_eco.log $(FLOW_DIR)/reports/final.rpt
 
 # the same check on a copy of the log with three router markers. This target fails when the check
 # reports that miss, and passes otherwise, so that ci can invert it.
 route-check-fault: $(FINAL_DEF)
 	@mkdir -p $(FLOW_DIR)/fault
-	sed -E 's/^router violations after fill: .*/router violations after fill: 3/' $(FLOW_DIR)/logs/9_route.log \
-	    > $(FLOW_DIR)/fault/9_route.log
-	@status=0; bash scripts/route_check.sh $(FLOW_DIR)/fault/9_route.log $(FLOW_DIR)/reports/final.rpt \
+	sed -E 's/^router violations after fill: .*/router violations after fill: 3/' $(FLOW_DIR)/logs/10_eco.log \
+	    > $(FLOW_DIR)/fault/10_eco.log
+	@status=0; bash scripts/route_check.sh $(FLOW_DIR)/fault/10_eco.log $(FLOW_DIR)/reports/final.rpt \
 	    > $(FLOW_DIR)/fault/route_check.txt || status=$$?; cat $(FLOW_DIR)/fault/route_check.txt; \
 	    if (( status != 0 )) && grep -q '^MISS router violations after fill: 3' $(FLOW_DIR)/fault/route_check.txt; then \
 	        echo "route-check-fault: the check failed on the router markers, as it must"; exit 1; fi; \

@@ -2,14 +2,14 @@ set ::clock_tree_built 1
 set stage_input 8_grt.odb
 source flow/load.tcl
 source flow/report.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $route_threads
 
 detailed_route -output_drc $::env(FLOW_DIR)/reports/9_route.drc.rpt -verbose 1
 
 # hold on extracted wires
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
-  -design_args [list -slew_margin $slew_margin] -route_args [list -output_drc $::env(FLOW_DIR)/reports/9_route.drc.rpt]
+repair_routed_hold $hold_margin $slew_margin $rules $::env(FLOW_DIR)/reports/9_route.drc.rpt
 
 # diodes on macro outputs
 # a diode that the first route put beside a far load stays on the net once repair has buffered it at the
@@ -52,25 +52,18 @@ if {$antennas > 0} {
   set antennas [check_antennas -report_file $::env(FLOW_DIR)/reports/9_route.antenna.rpt]
 }
 puts "antenna violations: $antennas"
-write_db $::env(FLOW_DIR)/9_route.odb
 
 # fill, plain cells only because the decap cells break Metal1 spacing
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-set drc $::env(FLOW_DIR)/reports/final.drc.rpt
-detailed_route -check_only -output_drc $drc
-set markers [regexp -all -line {^violation type} [read [set in [open $drc]]]]
-close $in
+set markers [router_markers $::env(FLOW_DIR)/reports/9_route.fill.drc.rpt]
 puts "router violations after fill: $markers"
-puts "wiring faults: [check_wiring]"
+puts "wiring faults: [wiring_faults]"
 
 extract_parasitics -ext_model_file $rules -for_timing
-stage_report final
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(FLOW_DIR)/reports/final.rpt
-macro_hold_report final
-clock_report final
-
-write_db $::env(FLOW_DIR)/final.odb
-write_def $::env(FLOW_DIR)/final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $::env(FLOW_DIR)/final.v
+stage_report 9_route
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(FLOW_DIR)/reports/9_route.rpt
+macro_hold_report 9_route
+clock_report 9_route
+write_db $::env(FLOW_DIR)/9_route.odb

@@ -5,7 +5,8 @@ log=$1
 report=$2
 status=0
 
-for label in "antenna violations" "router violations after fill" "wiring faults"; do
+for label in "antenna violations" "router violations after fill" "wiring faults" "supply faults" \
+    "unconstrained endpoints"; do
     value=$(grep -E "^$label: " "$log" | tail -n 1 | sed -E "s/^$label: //") || true
     if [[ ! $value =~ ^[0-9]+$ ]]; then
         echo "MISS $label: no figure in $log"

@@ -1,0 +1,280 @@
+set ::clock_tree_built 1
+set stage_input 9_route.odb
+source flow/load.tcl
+source flow/report.tcl
+source $::env(LAYOUT_HOOKS)
+
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# repair targets
+# the flow's margins by default. A trial can raise them through ECO_SETUP_MARGIN and ECO_HOLD_MARGIN
+# (ns) to send endpoints that meet timing through the repair and the incremental route.
+set targets [dict create setup $setup_margin hold $hold_margin]
+foreach {check name} {setup ECO_SETUP_MARGIN hold ECO_HOLD_MARGIN} {
+  if {[info exists ::env($name)]} {
+    if {![string is double -strict $::env($name)]} {
+      error "eco: $name is not a number: '$::env($name)'"
+    }
+    dict set targets $check $::env($name)
+  }
+}
+puts [format "eco: targets setup %.3f ns, hold %.3f ns" [dict get $targets setup] [dict get $targets hold]]
+
+proc cell_place {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+# pins of each signal net, with the master and place of their cells
+proc net_pins {block} {
+  foreach inst [$block getInsts] {
+    set place($inst) [list [$inst getName] {*}[cell_place $inst]]
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+      lappend terms [list {*}$place([$iterm getInst]) [[$iterm getMTerm] getName]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc ends_under {path_delay corner target} {
+  with_output_to_variable text {
+    report_checks -path_delay $path_delay -corner $corner -slack_max $target -format end \
+      -group_path_count 1000000 -endpoint_path_count 1 -digits 4
+  }
+  return [regexp -all -line {\((MET|VIOLATED)\)$} $text]
+}
+
+proc measure {block targets} {
+  set result [dict create]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    dict set result "$corner setup wns (ns)" [expr {1e9 * [sta::worst_slack_scene $scene max]}]
+    dict set result "$corner setup tns (ns)" [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]
+    dict set result "$corner hold wns (ns)" [expr {1e9 * [sta::worst_slack_scene $scene min]}]
+  }
+  foreach {check path_delay} {setup max hold min} {
+    set target [dict get $targets $check]
+    foreach corner {slow fast} {
+      dict set result [format "%s %s ends under %.3f ns" $corner $check $target] \
+        [ends_under $path_delay $corner $target]
+    }
+  }
+  dict set result "max slew violations" [sta::max_slew_violation_count]
+  dict set result "max capacitance violations" [sta::max_capacitance_violation_count]
+  dict set result "max fanout violations" [sta::max_fanout_violation_count]
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(FILL_CELLS)} {
+      incr cells
+    }
+  }
+  dict set result "cells without fill" $cells
+  return $result
+}
+
+proc worst_slack {min_max} {
+  set worst {}
+  foreach corner {slow fast} {
+    lappend worst [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] $min_max]}]
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
+
+proc misses {result targets} {
+  set found {}
+  foreach corner {slow fast} {
+    foreach check {setup hold} {
+      if {[dict get $result "$corner $check wns (ns)"] < [dict get $targets $check]} {
+        lappend found "$corner $check"
+      }
+    }
+  }
+  foreach limit {slew capacitance fanout} {
+    if {[dict get $result "max $limit violations"] > 0} {
+      lappend found "max $limit"
+    }
+  }
+  return $found
+}
+
+# timing and limits on extracted wires
+extract_parasitics -ext_model_file $rules -for_timing
+set before [measure $block $targets]
+set left [misses $before $targets]
+if {[llength $left] == 0} {
+  puts "eco: nothing to repair"
+} else {
+  puts "eco: repairing [join $left {, }]"
+  remove_fillers
+}
+
+# repair rounds
+# estimates for the changed nets are off once they are routed, so what is left after extraction gets a
+# further round. In one trial a buffer that hold repair turned into a delay cell drove 0.1 pF of wire into
+# a memory address pin, with 0.94 ns of slew against 0.6.
+set rounds 0
+while {[llength $left] > 0 && $rounds < 3} {
+  incr rounds
+  global_route -start_incremental
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [cell_place $inst]
+  }
+  set pins_before [net_pins $block]
+
+  # repairs, each only where the timer still shows a miss
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+      + [sta::max_fanout_violation_count] > 0} {
+    repair_design -slew_margin $slew_margin
+  }
+  if {[worst_slack max] < [dict get $targets setup]} {
+    repair_timing -setup -setup_margin [dict get $targets setup]
+  }
+  if {[worst_slack min] < [dict get $targets hold]} {
+    repair_hold_missed [dict get $targets hold]
+  }
+
+  # legalize new and resized cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [dict get $cells $name] eq [cell_place $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # wires of nets whose pins changed or moved
+  set changed 0
+  set cleared 0
+  dict for {name terms} [net_pins $block] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+      continue
+    }
+    incr changed
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: round $rounds changed $changed nets, removed $cleared wires"
+
+  # a repair that is taken back still leaves its nets without wires, so the router runs in every round
+  global_route -end_incremental
+  detailed_route -output_drc $reports/10_eco.drc.rpt -verbose 1
+
+  # antennas of the new wires
+  set antennas [check_antennas -report_file $reports/10_eco.antenna.rpt]
+  for {set repairs 0} {$antennas > 0 && $repairs < 3} {incr repairs} {
+    repair_antennas $antenna_diode
+    detailed_route -output_drc $reports/10_eco.drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $reports/10_eco.antenna.rpt]
+  }
+
+  if {$changed == 0} {
+    break
+  }
+  extract_parasitics -ext_model_file $rules -for_timing
+  set left [misses [measure $block $targets] $targets]
+  puts "eco: round $rounds left [expr {[llength $left] > 0 ? [join $left {, }] : {nothing to repair}}]"
+}
+
+if {$rounds > 0} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
+# checks of the final database
+set antennas [check_antennas -report_file $reports/10_eco.antenna.rpt]
+puts "antenna violations: $antennas"
+check_placement
+set markers [router_markers $reports/final.drc.rpt]
+puts "router violations after fill: $markers"
+set faults [wiring_faults]
+puts "wiring faults: $faults"
+
+# supplies
+set supply_faults 0
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    incr supply_faults
+  }
+}
+puts "supply faults: $supply_faults"
+
+# endpoints without a check
+# the reset synchronizers' first stages are bounded by set_max_delay alone, which check_setup counts as
+# unconstrained, so an endpoint counts only where no timing path reaches it either
+with_output_to_variable text {
+  check_setup -verbose -unconstrained_endpoints
+}
+set unconstrained 0
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} {
+    continue
+  }
+  if {[llength [find_timing_paths -to [get_pins $name]]] == 0} {
+    puts "eco: unconstrained endpoint $name"
+    incr unconstrained
+  }
+}
+puts "unconstrained endpoints: $unconstrained"
+
+# before and after
+set columns [list before $before]
+if {$rounds > 0} {
+  extract_parasitics -ext_model_file $rules -for_timing
+  lappend columns after [measure $block $targets]
+}
+set out [open $reports/10_eco.rpt w]
+if {$rounds == 0} {
+  puts $out "nothing to repair"
+} else {
+  puts $out "repair rounds: $rounds"
+}
+set line [format "%-36s" ""]
+foreach {label values} $columns {
+  append line [format "%12s" $label]
+}
+puts $out $line
+foreach row [dict keys $before] {
+  set line [format "%-36s" $row]
+  foreach {label values} $columns {
+    set value [dict get $values $row]
+    append line [format [expr {[string is integer $value] ? "%12d" : "%12.3f"}] $value]
+  }
+  puts $out $line
+}
+puts $out [format "%-36s%12d" "antenna violations" $antennas]
+puts $out [format "%-36s%12d" "router violations after fill" $markers]
+puts $out [format "%-36s%12d" "wiring faults" $faults]
+puts $out [format "%-36s%12d" "supply faults" $supply_faults]
+puts $out [format "%-36s%12d" "unconstrained endpoints" $unconstrained]
+close $out
+
+stage_report final
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/final.rpt
+macro_hold_report final
+clock_report final
+
+write_db $::env(FLOW_DIR)/10_eco.odb
+write_db $::env(FLOW_DIR)/final.odb
+write_def $::env(FLOW_DIR)/final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(FLOW_DIR)/final.v
