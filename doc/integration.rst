@@ -7,38 +7,40 @@ The chip carries two engines, one per polarization channel, and the second reuse
 Views
 -----
 
+``make handoff`` builds every view of the routed block into build/handoff/, with a MANIFEST that names the command behind each file and its sha256.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - made by
-     - state
-   * - netlist after placement (build/flow/6_place_detail.v)
-     - make place
-     - available; proved equal to the RTL with scan held off
-   * - placed DEF (build/flow/6_place_detail.def)
-     - make place
-     - available
-   * - pin order (build/flow/pin_order.txt)
-     - make floorplan
-     - available
-   * - scan chains (build/flow/scan_chains.txt)
-     - make place
-     - available
-   * - constraints (constraints/bfe.sdc) and grade rules (build/grade/)
-     - committed, make grade
-     - available
-   * - routed DEF, database and netlist (build/flow/final.def, final.v)
-     - make final
-     - available; the routed netlist is proved equal to the RTL with scan held off
-   * - GDS (build/flow/final.gds)
-     - make final
-     - available; the kit's DRC and LVS decks have not been run on it yet
-   * - LEF, Liberty, SPEF, clock-net layer report
-     - the hand-off stage
-     - open
+   * - file
+     - content
+   * - bfe.gds
+     - the layout, with the kit's cell and SRAM layouts merged; passes the kit's DRC (main rules) and LVS decks
+   * - bfe.v
+     - the routed netlist without fill cells, proved equal to the RTL with scan held off
+   * - bfe.lef
+     - the abstract: pins as placed, supply pins on TopMetal1, obstructions on Metal1 to Metal5 and TopMetal1
+   * - bfe_slow.lib, bfe_typ.lib, bfe_fast.lib
+     - timing models in the func mode, one corner each
+   * - bfe.spef
+     - parasitics of the routed wires at the nominal corner
+   * - bfe_func.sdc, bfe_shift.sdc
+     - the constraints of each mode, written out to stand alone
+   * - grade.sdc, clock_ndr.tcl
+     - the grade's derates, transition limits and clock-net rule, from the grade scripts
+   * - pin_order.txt
+     - the pin order, by edge
+   * - clock_layers.rpt
+     - the clock-net layer and width report
 
-Every view is rebuilt from the repository by make; none is committed.
+The placed DEF and netlist (build/flow/6_place_detail.*) and the scan chain list (build/flow/scan_chains.txt) are made by ``make place``.
+
+Every view is rebuilt from the repository by make, and none is committed.
+
+Each timing model is written in a session with its corner alone, from constraints without the driving cell, and must be timed at the chip with propagated clocks and the grade's derates.
+Setup and hold arcs then equal the block's flat timing, and clock-to-output arcs read 3 to 7 ps above it, because the chip derates the block's wires as cells.
+The extraction rules of the kit hold one nominal model, so bfe.spef is nominal and the three models share its wires.
+The sign-off command scales that capacitance by 1.12 and 0.88 for its slow and fast corners.
 
 Block boundary
 --------------
@@ -56,6 +58,7 @@ The block's supply pins are its TopMetal1 straps, 8 um wide at a pitch of 50.4 u
 The chip must connect them from TopMetal2 straps that cross them, and the static IR drop of the block, 2 % per rail, is counted from those crossings.
 The block's figure assumes chip straps that run east-west, VDD and VSS in turn every 100.8 um, so each net every 201.6 um, with the first VDD strap at 100.8 um and the first VSS strap at 201.6 um above the block's south edge, each joined to every block strap of its net that it crosses.
 That gives 408 feed points a net, which signoff/power_sources.toml lists (written by ``make power-sources`` from the routed DEF).
+With those feed points the block's own drop is 1.57 mV (0.13 %) on the worst rail at the typical corner with the bench workload, as the run record Whole sign-off run on the routed layout gives.
 A chip grid with a wider pitch feeds the block at fewer points and must be analysed again.
 The chip's own drop above TopMetal1 adds to the block's, so the chip's budget must leave the block its share.
 
