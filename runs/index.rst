@@ -90,3 +90,12 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      - 0
      - 0
      - 1.578
+   * - :doc:`eco_trial`
+     - d23d9f0
+     - ECO stage, raised targets (trial)
+     - +0.208
+     - 0
+     - +0.261 / +0.117
+     - 0
+     - 0
+     - -
