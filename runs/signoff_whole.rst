@@ -71,6 +71,8 @@ TNS is 0 in every mode and corner.
 
    * - figure
      - value
+   * - global route overflow (flow, 8_grt)
+     - 0 (23.8 % of the routing resource used)
    * - DRC markers (kit deck, main rules) and router markers
      - 0 and 0
    * - LVS
