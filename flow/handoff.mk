@@ -102,29 +102,29 @@ $(HANDOFF_DIR)/clock_layers.rpt: $(HANDOFF_CLOCK_LAYERS)
 	cp $< $@
 
 # checks, each of which leaves its report and a pass mark only when it passes
-# $(call run_check,check,report)
-define run_check
+# $(call run_view_check,check,report)
+define run_view_check
 	@mkdir -p $(dir $(2)) $(HANDOFF_WORK)
 	@status=0; $(HANDOFF_ENV) VIEW_CHECK=$(1) $(PNR) flow/check_views.tcl > $(2) 2>&1 || status=$$?; \
 	    grep -E '^(PASS|MISS|Error|check_views)' $(2); exit $$status
 endef
 
 $(HANDOFF_CHECKS)/liberty.pass: flow/check_views.tcl $(HANDOFF_DIR)/bfe.v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/bfe_%.lib)
-	$(call run_check,liberty,$(HANDOFF_CHECKS)/liberty.rpt)
+	$(call run_view_check,liberty,$(HANDOFF_CHECKS)/liberty.rpt)
 	@touch $@
 
 $(HANDOFF_CHECKS)/corners.pass: flow/check_views.tcl flow/port_figures.tcl $(HANDOFF_DIR)/bfe.v $(GRADE_SDC) \
     $(HANDOFF_DIR)/bfe_func.sdc $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/bfe_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/flat_%.txt)
-	$(call run_check,corners,$(HANDOFF_CHECKS)/corners.rpt)
+	$(call run_view_check,corners,$(HANDOFF_CHECKS)/corners.rpt)
 	@sed -n '/^clock-to-output of/,$$p' $(HANDOFF_CHECKS)/corners.rpt | grep -v '^check_views'
 	@touch $@
 
 $(HANDOFF_CHECKS)/lef.pass: flow/check_views.tcl $(HANDOFF_DIR)/bfe.lef $(FINAL_DEF) $(TECH_LEF) $(FLOW_SETTINGS)
-	$(call run_check,lef,$(HANDOFF_CHECKS)/lef.rpt)
+	$(call run_view_check,lef,$(HANDOFF_CHECKS)/lef.rpt)
 	@touch $@
 
 $(HANDOFF_CHECKS)/sdc.pass: flow/check_views.tcl $(HANDOFF_DIR)/bfe.v $(HANDOFF_MODES:%=$(HANDOFF_DIR)/bfe_%.sdc) $(HANDOFF_LIBS_fast)
-	$(call run_check,sdc,$(HANDOFF_CHECKS)/sdc.rpt)
+	$(call run_view_check,sdc,$(HANDOFF_CHECKS)/sdc.rpt)
 	@touch $@
 
 handoff-liberty-check: $(HANDOFF_CHECKS)/liberty.pass
