@@ -99,3 +99,12 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      - 0
      - 0
      - -
+   * - :doc:`make_signoff`
+     - 9781457
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +0.206 (func, slow)
+     - 0
+     - +0.286 / +0.049 (func)
+     - 0
+     - 0
+     - 1.578
