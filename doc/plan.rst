@@ -264,6 +264,20 @@ Its assertion and release are therefore timed as recovery and removal against th
 The minimum reset length of four cycles covers the two synchronizer stages and one cycle of clear.
 In shift mode scan_mode holds both synchronized resets inactive.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock gets its own tree, built after placement from its port, core_clk from the north edge and echo_clk from the west edge.
+The macros' clock pins are sinks of the core_clk tree beside the flip-flops.
+A leaf drives at most 8 sinks, the fanout limit of the kit's Liberty, and the builder is given a skew bound of 0.1 ns and a sink transition of 0.2 ns, well inside the limits of 0.6 ns and 0.5 ns.
+A net that drives only tree buffers and clock gates is above the leaf level.
+It gets the grade's clock rule (0.40 um width and 0.42 um spacing) and is routed on Metal4 and Metal5 only, while the leaf nets use Metal2 to Metal5 at the default width.
+The constraints are read again once the tree is built, with propagated clocks, so that the port budgets count from the real clock arrival, and timing is then repaired.
+
+The routed trees have 426 nets above the leaf level.
+At the slow corner core_clk arrives at its registers and macro clock pins between 2.145 ns (a sin/cos table's clock pin) and 2.363 ns and echo_clk between 1.267 and 1.493 ns, with a worst clock transition of 0.306 and 0.349 ns, as the clock checks of ``make signoff`` at commit 9781457 read.
+The echo_clk figure covers both echo stages, the west and the east one, whose arrivals differ by at most that spread of 0.226 ns.
+
 Memories
 --------
 
