@@ -127,8 +127,8 @@ else
 EQ_NETLIST = $(SYNTH_NETLIST)
 endif
 
-.PHONY: eqcheck
-eqcheck: build/eq/$(EQ_NAME).proved
+.PHONY: equivalence
+equivalence: build/eq/$(EQ_NAME).proved
 
 build/eq/$(EQ_NAME).sha256: FORCE $(EQ_NETLIST)
 	$(call content_stamp,$(EQ_NETLIST) $(RTL_LIST) $(RTL_SOURCES) $(EQ_SCRIPT) $(EQ_TEMPLATE) $(LIBS_SLOW) \
@@ -183,10 +183,10 @@ cases-check: cases
 	git diff --exit-code -- tests/cases
 	test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)"
 
-CI_STEPS := cases-check test-addressing !test-addressing-fault function reset-x !reset-x-fault synth eqcheck place \
-    eqcheck:EQ_SOURCE=layout early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
+CI_STEPS := cases-check test-addressing !test-addressing-fault function reset-x !reset-x-fault synth equivalence place \
+    equivalence:EQ_SOURCE=layout early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
     scan-shift !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault \
-    final route-check !route-check-fault eqcheck:EQ_SOURCE=final clock-slew !clock-slew-fault \
+    final route-check !route-check-fault equivalence:EQ_SOURCE=final clock-slew !clock-slew-fault \
     clock-latency !clock-latency-fault clock-layers !clock-layers-fault handoff !handoff-liberty-check-fault \
     !handoff-corners-check-fault !handoff-lef-check-fault !handoff-sdc-check-fault
 

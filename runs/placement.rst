@@ -57,7 +57,7 @@ The early sign-off run on the placed DEF (make early) held the constraints to th
     PASS  sdc          23 of 23 items passed, 134 s
     SIGNOFF PARTIAL bfe (not signed off): 4 passed; not applicable: placement; ...
 
-The placed netlist is proved equal to the RTL with scan held off (make eqcheck EQ_SOURCE=layout, 2.5 min):
+The placed netlist is proved equal to the RTL with scan held off (make equivalence EQ_SOURCE=layout, under the target's earlier name, 2.5 min):
 
 ::
 
