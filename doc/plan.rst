@@ -163,7 +163,7 @@ The focus pass reads frequency k from address bitrev(k) in the order k = 0, 1, .
 Block floating point
 ~~~~~~~~~~~~~~~~~~~~
 
-Each pass records its peak, the largest magnitude of any real or imaginary part that it writes, with |-32768| = 32768.
+Each pass records its peak, the largest magnitude of any real or imaginary part that it writes, where -32768 counts as 32768.
 The next pass shifts by r = 0 if the peak is below 8192, r = 1 if it is below 16384, and r = 2 otherwise.
 A butterfly grows a part by at most 2.83 times and a rotation by at most 1.42 times, so every result stays below 0.71 of full scale and nothing saturates.
 The load pass, which has no peak before it, always shifts by 1.
