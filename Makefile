@@ -165,7 +165,7 @@ signoff-run: final
 POWER_SOURCES := signoff/power_sources.toml
 POWER_SOURCES_ARGS := --pitch 201.6 --first VDD 100.8 --first VSS 201.6
 
-.PHONY: power-sources power-sources-check
+.PHONY: power-sources power-sources-check power-sources-check-fault
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py --def $(FINAL_DEF) $(POWER_SOURCES_ARGS) --out $(POWER_SOURCES)
 
@@ -177,6 +177,17 @@ power-sources-check: $(FINAL_DEF)
 	    || { echo "power-sources-check: $(POWER_SOURCES) differs from the routed grid (make power-sources)"; exit 1; }
 	@echo "power-sources-check: $(POWER_SOURCES) matches the routed grid"
 
+# the same check against a copy of the feed points with the first one moved to x = 1 um. This target fails when the
+# check reports the difference, and passes otherwise, so that ci can invert it.
+power-sources-check-fault: $(FINAL_DEF)
+	@mkdir -p build/power/fault
+	sed -E '0,/"TopMetal1", [0-9.]+, /s//"TopMetal1", 1.000, /' $(POWER_SOURCES) > build/power/fault/power_sources.toml
+	@status=0; $(MAKE) --no-print-directory power-sources-check POWER_SOURCES=build/power/fault/power_sources.toml \
+	    > build/power/fault/check.txt 2>&1 || status=$$?; cat build/power/fault/check.txt; \
+	    if (( status != 0 )) && grep -q 'differs from the routed grid' build/power/fault/check.txt; then \
+	        echo "power-sources-check-fault: the check failed on the moved feed point, as it must"; exit 1; fi; \
+	    echo "power-sources-check-fault: the check did not report the moved feed point"
+
 # continuous integration
 .PHONY: cases-check ci clean
 cases-check: cases
@@ -186,9 +197,9 @@ cases-check: cases
 CI_STEPS := cases-check test-addressing !test-addressing-fault function reset-x !reset-x-fault synth equivalence place \
     equivalence:EQ_SOURCE=layout early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
     scan-shift !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault \
-    final route-check !route-check-fault equivalence:EQ_SOURCE=final clock-slew !clock-slew-fault \
-    clock-latency !clock-latency-fault clock-layers !clock-layers-fault handoff !handoff-liberty-check-fault \
-    !handoff-corners-check-fault !handoff-lef-check-fault !handoff-sdc-check-fault
+    final route-check !route-check-fault power-sources-check !power-sources-check-fault equivalence:EQ_SOURCE=final \
+    clock-slew !clock-slew-fault clock-latency !clock-latency-fault clock-layers !clock-layers-fault \
+    handoff !handoff-liberty-check-fault !handoff-corners-check-fault !handoff-lef-check-fault !handoff-sdc-check-fault
 
 # from a clean checkout to GDS, the whole sign-off run and the project's own checks on the routed block
 SIGNOFF_STEPS := final floorplan-check route-check power-sources-check clock-slew clock-latency clock-layers \
