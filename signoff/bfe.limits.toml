@@ -95,3 +95,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_line_interval_cycles"
 max = 7500
+
+# outline fixed at RTL freeze: 62 % of the synthesized cell area and the macro area, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 4190000
+max = 4210000
