@@ -30,3 +30,10 @@ proc router_markers {report} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# global route on the design's tracks alone, to the end even with overflow, so that its congestion report
+# is complete. Without -keep_to_tracks an overfull die gets closer tracks on the upper layers as a last
+# resort, which hides overflow that detailed routing then meets off the tracks.
+proc route_global_on_tracks {report} {
+  global_route -keep_to_tracks -allow_congestion -verbose -congestion_report_file $report
+}
