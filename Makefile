@@ -105,6 +105,11 @@ $(SYNTH_DIR)/inputs.sha256: FORCE $(GRADE_SDC)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(run_synthesis)
 
+# feed points for the IR-drop analysis, where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
+# The chip runs its straps east-west, VDD and VSS in turn every 100.8 um, as the integration notes give.
+POWER_SOURCES := signoff/power_sources.toml
+POWER_SOURCES_ARGS := --pitch 201.6 --first VDD 100.8 --first VSS 201.6
+
 # fragments of the model, the tests and the layout
 -include model/cases.mk
 -include tests/addressing/addressing.mk
@@ -160,11 +165,8 @@ early: $(PLACED_DEF)
 signoff-run: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 
-# feed points for the IR-drop analysis, where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
-# The chip runs its straps east-west, VDD and VSS in turn every 100.8 um, as the integration notes give.
-POWER_SOURCES := signoff/power_sources.toml
-POWER_SOURCES_ARGS := --pitch 201.6 --first VDD 100.8 --first VSS 201.6
 
+# feed points from the routed grid
 .PHONY: power-sources power-sources-check power-sources-check-fault
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py --def $(FINAL_DEF) $(POWER_SOURCES_ARGS) --out $(POWER_SOURCES)
@@ -199,7 +201,8 @@ CI_STEPS := cases-check test-addressing !test-addressing-fault function reset-x 
     scan-shift !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault \
     final route-check !route-check-fault power-sources-check !power-sources-check-fault equivalence:EQ_SOURCE=final \
     clock-slew !clock-slew-fault clock-latency !clock-latency-fault clock-layers !clock-layers-fault \
-    handoff !handoff-liberty-check-fault !handoff-corners-check-fault !handoff-lef-check-fault !handoff-sdc-check-fault
+    handoff !handoff-liberty-check-fault !handoff-corners-check-fault !handoff-lef-check-fault !handoff-lef-obstruction-fault !chip-trial-fault \
+    !handoff-sdc-check-fault
 
 # from a clean checkout to GDS, the whole sign-off run and the project's own checks on the routed block
 SIGNOFF_STEPS := final floorplan-check route-check power-sources-check clock-slew clock-latency clock-layers \
@@ -230,4 +233,4 @@ signoff:
 
 clean:
 	rm -rf $(GRADE_DIR) $(SYNTH_DIR) build/eq build/signoff $(FLOW_DIR) build/clock_checks build/handoff build/checks \
-	    build/power
+	    build/power build/chip_trial

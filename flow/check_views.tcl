@@ -134,22 +134,228 @@ proc shape_layers {shapes} {
   lsort -unique [lmap shape $shapes {lindex $shape 0}]
 }
 
-# timing views
+# rectangles are lists of x1 y1 x2 y2 in database units
+proc overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
+}
+
+proc entries {lists key} {
+  expr {[dict exists $lists $key] ? [dict get $lists $key] : {}}
+}
+
+proc area {rect} {
+  lassign $rect x1 y1 x2 y2
+  expr {wide($x2 - $x1) * ($y2 - $y1)}
+}
+
+proc bounds {rects} {
+  list [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 0}]] [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 1}]] \
+    [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 2}]] [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 3}]]
+}
+
+# area of the union of rects within clip, by slabs between their x edges
+proc union_area {rects clip} {
+  lassign $clip cx1 cy1 cx2 cy2
+  set clipped {}
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    set x1 [expr {max($x1, $cx1)}]
+    set y1 [expr {max($y1, $cy1)}]
+    set x2 [expr {min($x2, $cx2)}]
+    set y2 [expr {min($y2, $cy2)}]
+    if {$x1 < $x2 && $y1 < $y2} {
+      lappend clipped [list $x1 $y1 $x2 $y2]
+    }
+  }
+  set edges [lsort -integer -unique [concat {*}[lmap rect $clipped {list [lindex $rect 0] [lindex $rect 2]}]]]
+  set total 0
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set spans {}
+    foreach rect $clipped {
+      if {[lindex $rect 0] <= $left && [lindex $rect 2] >= $right} {
+        lappend spans [list [lindex $rect 1] [lindex $rect 3]]
+      }
+    }
+    set covered 0
+    set reach ""
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      if {$reach eq "" || $low > $reach} {
+        incr covered [expr {$high - $low}]
+        set reach $high
+      } elseif {$high > $reach} {
+        incr covered [expr {$high - $reach}]
+        set reach $high
+      }
+    }
+    incr total [expr {wide($right - $left) * $covered}]
+  }
+  return $total
+}
+
+# wires and via pads on one layer in the SPECIALNETS of a DEF, in database units
+proc def_layer_metal {path layer tech} {
+  set scale ""
+  set vias {}
+  set metal {}
+  set section ""
+  set statement ""
+  set in [open $path]
+  while {[gets $in line] >= 0} {
+    if {$scale eq "" && [regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> def_units]} {
+      set scale [expr {[$tech getDbUnitsPerMicron] / $def_units}]
+      if {$scale * $def_units != [$tech getDbUnitsPerMicron]} {
+        error "$path: DEF units $def_units do not divide the database's"
+      }
+      continue
+    }
+    if {[regexp {^(VIAS|SPECIALNETS) \d+ ;} $line -> section]} {
+      continue
+    }
+    if {[regexp {^END (VIAS|SPECIALNETS)} $line]} {
+      if {$section eq "SPECIALNETS"} {
+        break
+      }
+      set section ""
+      continue
+    }
+
+    # generated vias, with the pad of the layer centred on the via point
+    if {$section eq "VIAS"} {
+      append statement " " $line
+      if {[string index [string trimright $line] end] ne ";"} {
+        continue
+      }
+      set fields [dict create]
+      set name [lindex $statement 1]
+      foreach item [lrange [split $statement +] 1 end] {
+        dict set fields [lindex $item 0] [lrange $item 1 end]
+      }
+      set statement ""
+      if {[dict exists $fields RECT] || [dict exists $fields POLYGON]} {
+        error "$path: via $name is drawn by shapes, which this check does not read"
+      }
+      foreach key [dict keys $fields] {
+        if {$key ni {VIARULE CUTSIZE LAYERS CUTSPACING ENCLOSURE ROWCOL}} {
+          error "$path: via $name has + $key, which this check does not read"
+        }
+      }
+      lassign [dict get $fields LAYERS] bottom cut top
+      if {$layer ni [list $bottom $top]} {
+        dict set vias $name {}
+        continue
+      }
+      lassign [dict get $fields CUTSIZE] cut_x cut_y
+      lassign [dict get $fields CUTSPACING] space_x space_y
+      lassign [dict get $fields ROWCOL] rows columns
+      lassign [dict get $fields ENCLOSURE] bottom_x bottom_y top_x top_y
+      set enclosure [expr {$layer eq $bottom ? [list $bottom_x $bottom_y] : [list $top_x $top_y]}]
+      set half_x [expr {($columns * $cut_x + ($columns - 1) * $space_x + 2 * [lindex $enclosure 0]) * $scale / 2}]
+      set half_y [expr {($rows * $cut_y + ($rows - 1) * $space_y + 2 * [lindex $enclosure 1]) * $scale / 2}]
+      dict set vias $name [list [expr {-$half_x}] [expr {-$half_y}] $half_x $half_y]
+      continue
+    }
+    if {$section ne "SPECIALNETS"} {
+      continue
+    }
+
+    # one path a line, as the grid builder writes them
+    if {![regexp {^\s*(?:\+ (?:ROUTED|FIXED|COVER) |NEW )(\S+) (\d+)(.*)$} $line -> wire_layer wire_width rest]} {
+      if {$layer in [regexp -all -inline {\S+} $line]} {
+        error "$path: unread special wiring on $layer: $line"
+      }
+      continue
+    }
+    regsub {^\s*\+ SHAPE \S+} $rest "" rest
+    regsub {\s*;\s*$} $rest "" rest
+    set pattern {\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)\s*([A-Za-z_][^\s(]*)?}
+    set matches [regexp -all -inline $pattern $rest]
+    if {[llength $matches] == 0 || [string trim [regsub -all $pattern $rest ""]] ne ""} {
+      error "$path: unread special wiring: $line"
+    }
+    set points {}
+    set placed {}
+    foreach {- x y via} $matches {
+      set x [expr {$x eq "*" ? [lindex $points end 0] : $x * $scale}]
+      set y [expr {$y eq "*" ? [lindex $points end 1] : $y * $scale}]
+      lappend points [list $x $y]
+      if {$via ne ""} {
+        lappend placed $via
+      }
+    }
+    if {[llength $placed]} {
+      if {[llength $points] != 1} {
+        error "$path: a path with a via and more than one point: $line"
+      }
+      set via [lindex $placed 0]
+      lassign [lindex $points 0] x y
+      if {[dict exists $vias $via]} {
+        set pads [dict get $vias $via]
+        if {[llength $pads]} {
+          set pads [list $pads]
+        }
+      } elseif {[$tech findVia $via] ne "NULL"} {
+        set pads {}
+        foreach box [[$tech findVia $via] getBoxes] {
+          if {[[$box getTechLayer] getName] eq $layer} {
+            lappend pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      } else {
+        error "$path: via $via is neither in the DEF nor in the technology"
+      }
+      foreach pad $pads {
+        lassign $pad x1 y1 x2 y2
+        lappend metal [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      }
+      continue
+    }
+    if {$wire_layer ne $layer} {
+      continue
+    }
+    set half [expr {$wire_width * $scale / 2}]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      lassign $from x1 y1
+      lassign $to x2 y2
+      if {$x1 == $x2} {
+        lappend metal [list [expr {$x1 - $half}] [expr {min($y1, $y2)}] [expr {$x1 + $half}] [expr {max($y1, $y2)}]]
+      } elseif {$y1 == $y2} {
+        lappend metal [list [expr {min($x1, $x2)}] [expr {$y1 - $half}] [expr {max($x1, $x2)}] [expr {$y1 + $half}]]
+      } else {
+        error "$path: a diagonal special wire: $line"
+      }
+    }
+  }
+  close $in
+  if {$scale eq ""} {
+    error "$path: no UNITS line"
+  }
+  return $metal
+}
+
+# timing views of one mode, slowest corner first
 if {$check in {liberty corners}} {
   lassign [netlist_ports $::env(HANDOFF_NETLIST)] declarations ports
-  set corners {slow typ fast}
-  define_corners {*}$corners
+  set mode $::env(VIEW_MODE)
+  set corners [dict get {func {slow typ fast} shift {slow fast}} $mode]
+  set views {}
   foreach corner $corners {
-    read_liberty -corner $corner $::env(HANDOFF_LIB_$corner)
+    dict set views $corner [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+  }
+  define_corners {*}$corners
+  dict for {corner view} $views {
+    read_liberty -corner $corner $::env(HANDOFF_LIB_$view)
   }
 }
 
 # each corner's view reads back with every port of the netlist in its direction
 if {$check eq "liberty"} {
-  foreach corner $corners {
-    set library bfe_$corner
+  dict for {corner view} $views {
+    set library bfe_$view
     if {[llength [get_lib_cells -quiet $library/bfe]] != 1} {
-      verdict 0 "liberty $corner: $::env(HANDOFF_LIB_$corner) holds no cell bfe in a library $library"
+      verdict 0 "liberty $view: $::env(HANDOFF_LIB_$view) holds no cell bfe in a library $library"
       continue
     }
     set found {}
@@ -170,15 +376,17 @@ if {$check eq "liberty"} {
       }
     }
     verdict [expr {[llength $wrong] == 0}] \
-      "liberty $corner: [dict size $found] ports against [dict size $ports] in the netlist[expr {[llength $wrong] ? ": [first_items $wrong]" : ""}]"
+      "liberty $view: [dict size $found] ports against [dict size $ports] in the netlist[expr {[llength $wrong] ? ": [first_items $wrong]" : ""}]"
   }
 }
 
-# the views differ by corner, fast clock-to-output below typical and typical below slow
+# the views differ by corner, each faster corner with a shorter clock-to-output and minimum period
 if {$check eq "corners"} {
+  set order [join [lmap corner [lreverse $corners] {string map {typ typical} $corner}] " below "]
+
   # the model stands alone in a top of its own, timed as a chip would time it: clocks propagated into its
-  # clock tree arcs, the grade's derates on its delay arcs, and the output loads of the functional SDC
-  set wrapper $::env(HANDOFF_WORK)/wrapper.v
+  # clock tree arcs, the grade's derates on its delay arcs, and the output loads of the mode's SDC
+  set wrapper $::env(HANDOFF_WORK)/wrapper_$mode.v
   set out [open $wrapper w]
   puts $out "module handoff_top ([join [lmap item $declarations {lindex $item 2}] {, }]);"
   foreach item $declarations {
@@ -195,7 +403,7 @@ if {$check eq "corners"} {
   create_clock -name echo_clk -period 10 [get_ports echo_clk]
   set_propagated_clock [all_clocks]
   source $::env(GRADE_SDC)
-  set in [open $::env(HANDOFF_FUNC_SDC)]
+  set in [open $::env(HANDOFF_SDC_$mode)]
   set loads 0
   foreach line [split [read $in] \n] {
     if {[regexp {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]} $line -> load name]
@@ -205,7 +413,7 @@ if {$check eq "corners"} {
     }
   }
   close $in
-  verdict [expr {$loads > 0}] "corners: $loads output loads taken from $::env(HANDOFF_FUNC_SDC)"
+  verdict [expr {$loads > 0}] "corners: $loads output loads taken from $::env(HANDOFF_SDC_$mode)"
 
   # latest clock-to-output of every output that a clock reaches, at each corner
   set latest {}
@@ -233,17 +441,17 @@ if {$check eq "corners"} {
       continue
     }
     incr timed
-    lassign [lmap corner $corners {dict get $arrivals $corner}] slow typ fast
-    if {!($fast < $typ && $typ < $slow)} {
-      lappend wrong [format "%s slow %.4f typ %.4f fast %.4f" $name $slow $typ $fast]
+    set values [lmap corner $corners {dict get $arrivals $corner}]
+    if {![tcl::mathop::> {*}$values]} {
+      lappend wrong "$name [join [lmap corner $corners value $values {format "%s %.4f" $corner $value}]]"
     }
   }
   verdict [expr {$timed > 0 && [llength $wrong] == 0}] \
-    "corners: clock-to-output fast below typical below slow at $timed outputs[expr {[llength $wrong] ? ", not at: [first_items $wrong]" : ""}]"
+    "corners: clock-to-output $order at $timed outputs[expr {[llength $wrong] ? ", not at: [first_items $wrong]" : ""}]"
   # minimum period of each clock port, read from the Liberty text
   set periods {}
-  foreach corner $corners {
-    set in [open $::env(HANDOFF_LIB_$corner)]
+  dict for {corner view} $views {
+    set in [open $::env(HANDOFF_LIB_$view)]
     set pin ""
     set wanted 0
     while {[gets $in line] >= 0} {
@@ -264,13 +472,13 @@ if {$check eq "corners"} {
       lappend wrong "$name has a minimum period at [dict keys $values] only"
       continue
     }
-    lassign [lmap corner $corners {dict get $values $corner}] slow typ fast
-    if {!($fast < $typ && $typ < $slow)} {
-      lappend wrong "$name slow $slow typ $typ fast $fast"
+    set figures [lmap corner $corners {dict get $values $corner}]
+    if {![tcl::mathop::> {*}$figures]} {
+      lappend wrong "$name [join [lmap corner $corners value $figures {format "%s %s" $corner $value}]]"
     }
   }
   verdict [expr {[dict size $periods] > 0 && [llength $wrong] == 0}] \
-    "corners: minimum period fast below typical below slow at [join [dict keys $periods] {, }][expr {[llength $wrong] ? ", not at: [first_items $wrong]" : ""}]"
+    "corners: minimum period $order at [join [dict keys $periods] {, }][expr {[llength $wrong] ? ", not at: [first_items $wrong]" : ""}]"
 
   set slowest {}
   dict for {name arrivals} $latest {
@@ -279,17 +487,17 @@ if {$check eq "corners"} {
     }
   }
   puts "\nclock-to-output of the five latest outputs, ns"
-  puts [format "%-20s %8s %8s %8s" output {*}$corners]
+  puts [format "%-20s[string repeat { %8s} [llength $corners]]" output {*}$corners]
   foreach row [lrange [lsort -real -decreasing -index 1 $slowest] 0 4] {
-    puts [format "%-20s %8.4f %8.4f %8.4f" {*}$row]
+    puts [format "%-20s[string repeat { %8.4f} [llength $corners]]" {*}$row]
   }
 
   # the sample ports, against the flat figures of the session that wrote each view
   puts "\nsample ports, model against flat, ns"
   puts [format "%-16s %-20s %-5s %8s %8s %8s" port figure corner model flat difference]
-  foreach corner $corners {
+  dict for {corner view} $views {
     set flat {}
-    set in [open $::env(HANDOFF_FIGURES_$corner)]
+    set in [open $::env(HANDOFF_FIGURES_$view)]
     foreach line [split [string trim [read $in]] \n] {
       lassign $line name figure value
       dict set flat $name $figure $value
@@ -303,16 +511,18 @@ if {$check eq "corners"} {
   }
 }
 
-# the abstract reads back, its pins equal the DEF's, and only the chip's layers stay open
+# the abstract reads back with the DEF's pins, each pin free on its own layer and on the edge of the pin order,
+# the layers under the straps closed, the straps' metal all pin or obstruction, and the chip's layers free
 if {$check eq "lef"} {
   source $::env(FLOW_SETTINGS)
   read_lef $::env(TECH_LEF)
   read_lef $::env(HANDOFF_LEF)
+  set tech [[ord::get_db] getTech]
   set master [[ord::get_db] findMaster bfe]
   if {$master eq "NULL" || $master eq ""} {
     error "$::env(HANDOFF_LEF) holds no macro bfe"
   }
-  set units [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+  set units [expr {double([$tech getDbUnitsPerMicron])}]
   lassign [def_pins $::env(FINAL_DEF)] die expected
 
   set size [list [expr {[$master getWidth] / $units}] [expr {[$master getHeight] / $units}]]
@@ -372,24 +582,157 @@ if {$check eq "lef"} {
   set supply_layers [lsort -unique $supply_layers]
   verdict [expr {$supply_layers eq $strap_layer}] "lef supply pins on $supply_layers, the grid's straps on $strap_layer"
 
-  set closed [lsort -unique [lmap box [$master getObstructions] {[$box getTechLayer] getName}]]
-  set routing {}
-  foreach layer [[[ord::get_db] getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-      lappend routing [$layer getName]
+  # pin and obstruction rectangles by layer, in database units
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set pin_rects {}
+  dict for {name pin} $found {
+    foreach shape [dict get $pin shapes] {
+      dict lappend pin_rects [lindex $shape 0] [list $name {*}[lmap value [lrange $shape 1 4] {expr {round($value * $units)}}]]
     }
   }
-  set open [lsort [lmap layer $routing {expr {$layer in $closed ? [continue] : $layer}}]]
-  set on_chip_layers {}
-  dict for {name pin} $found {
-    foreach layer [shape_layers [dict get $pin shapes]] {
-      if {$layer in $chip_layers} {
-        lappend on_chip_layers "$name on $layer"
+  set obstructions {}
+  foreach box [$master getObstructions] {
+    dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # no obstruction over a pin of its own layer
+  set under {}
+  set count 0
+  dict for {layer shapes} $pin_rects {
+    set closing [entries $obstructions $layer]
+    foreach shape $shapes {
+      incr count
+      foreach rect $closing {
+        if {[overlap [lrange $shape 1 4] $rect]} {
+          dict lappend under $layer [lindex $shape 0]
+          break
+        }
       }
     }
   }
-  verdict [expr {$open eq [lsort $chip_layers] && [llength $on_chip_layers] == 0}] \
-    "lef obstructions on $closed, open $open, the chip's [join $chip_layers {, }][expr {[llength $on_chip_layers] ? ", pins: [first_items $on_chip_layers]" : ""}]"
+  set covered {}
+  set shapes 0
+  dict for {layer names} $under {
+    incr shapes [llength $names]
+    set names [lsort -unique $names]
+    lappend covered "$layer [llength $names] pins ([join [lrange $names 0 2] {, }][expr {[llength $names] > 3 ? ", ..." : ""}])"
+  }
+  verdict [expr {[llength $covered] == 0}] \
+    "lef obstructions over pins: $shapes of $count pin shapes under an obstruction of their layer[expr {[llength $covered] ? ", on [join $covered {; }]" : ""}]"
+
+  # every layer under the straps closed over the die, but for its own pins
+  set strap_level [[$tech findLayer $strap_layer] getRoutingLevel]
+  set closed {}
+  set open {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $strap_level} {
+      continue
+    }
+    set name [$layer getName]
+    set rects [concat [entries $obstructions $name] [lmap shape [entries $pin_rects $name] {lrange $shape 1 4}]]
+    set free [expr {($width * $height - [union_area $rects [list 0 0 $width $height]]) / $units / $units}]
+    if {$free > 0} {
+      lappend open [format "%s %.3f um2" $name $free]
+    } else {
+      lappend closed $name
+    }
+  }
+  verdict [expr {[llength $open] == 0 && [llength $closed] > 0}] \
+    "lef layers under $strap_layer closed but for their pins: [join $closed {, }][expr {[llength $open] ? ", open: [join $open {, }]" : ""}]"
+
+  # the straps' metal, from the DEF's supply wiring, lies within pins or obstructions of its layer
+  set cover [concat [entries $obstructions $strap_layer] [lmap shape [entries $pin_rects $strap_layer] {lrange $shape 1 4}]]
+  set bucket 10000
+  set buckets {}
+  foreach rect $cover {
+    for {set index [expr {[lindex $rect 0] / $bucket}]} {$index <= [lindex $rect 2] / $bucket} {incr index} {
+      dict lappend buckets $index $rect
+    }
+  }
+  set metal [def_layer_metal $::env(FINAL_DEF) $strap_layer $tech]
+  set hidden {}
+  foreach rect $metal {
+    set near {}
+    for {set index [expr {[lindex $rect 0] / $bucket}]} {$index <= [lindex $rect 2] / $bucket} {incr index} {
+      if {[dict exists $buckets $index]} {
+        lappend near {*}[dict get $buckets $index]
+      }
+    }
+    if {[union_area [lsort -unique $near] $rect] < [area $rect]} {
+      lappend hidden [join [lmap value $rect {expr {$value / $units}}]]
+    }
+  }
+  verdict [expr {[llength $metal] > 0 && [llength $hidden] == 0}] \
+    "lef $strap_layer: [llength $metal] wire and via shapes of the DEF's supply wiring, [llength $hidden] outside pins and obstructions[expr {[llength $hidden] ? ": [first_items $hidden]" : ""}]"
+
+  # the chip's layers hold neither pin nor obstruction
+  set taken {}
+  foreach layer $chip_layers {
+    foreach shape [entries $pin_rects $layer] {
+      lappend taken "pin [lindex $shape 0] on $layer"
+    }
+    if {[llength [entries $obstructions $layer]]} {
+      lappend taken "[llength [entries $obstructions $layer]] obstructions on $layer"
+    }
+  }
+  verdict [expr {[llength $taken] == 0}] \
+    "lef chip layers [join $chip_layers {, }] free[expr {[llength $taken] ? ", but: [first_items $taken]" : ""}]"
+
+  # each signal pin on the edge, layer and place of the pin order
+  set order {}
+  set in [open $::env(HANDOFF_PIN_ORDER)]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(north|south|east|west)\s+\d+\s+(\S+)\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)$} $line -> edge name layer x y]} {
+      error "$::env(HANDOFF_PIN_ORDER): unread line: $line"
+    }
+    dict set order $name [list $edge $layer [expr {round($x * $units)}] [expr {round($y * $units)}]]
+  }
+  close $in
+  set wrong {}
+  set signals 0
+  dict for {name pin} $found {
+    if {[dict get $pin use] in {POWER GROUND}} {
+      continue
+    }
+    incr signals
+    if {![dict exists $order $name]} {
+      lappend wrong "$name is not in the pin order"
+      continue
+    }
+    lassign [dict get $order $name] edge layer x y
+    set rects [lmap shape [dict get $pin shapes] {lmap value [lrange $shape 1 4] {expr {round($value * $units)}}}]
+    set layers [shape_layers [dict get $pin shapes]]
+    if {$layers ne $layer} {
+      lappend wrong "$name on $layers, the pin order gives $layer"
+    }
+    set side [dict get {west 0 south 1 east 2 north 3} $edge]
+    set boundary [dict get [dict create west 0 south 0 east $width north $height] $edge]
+    set off 0
+    foreach rect $rects {
+      if {[lindex $rect $side] != $boundary} {
+        incr off
+      }
+    }
+    if {$off > 0} {
+      lappend wrong "$name has $off of [llength $rects] shapes off the $edge edge"
+    }
+    lassign [bounds $rects] x1 y1 x2 y2
+    if {abs($x1 + $x2 - 2 * $x) > 2 || abs($y1 + $y2 - 2 * $y) > 2} {
+      lappend wrong [format "%s centred at %.3f %.3f, the pin order gives %.3f %.3f" $name \
+        [expr {($x1 + $x2) / 2 / $units}] [expr {($y1 + $y2) / 2 / $units}] [expr {$x / $units}] [expr {$y / $units}]]
+    }
+  }
+  foreach name [dict keys $order] {
+    if {![dict exists $found $name]} {
+      lappend wrong "$name of the pin order is missing"
+    }
+  }
+  verdict [expr {$signals > 0 && [llength $wrong] == 0}] \
+    "lef pin order: $signals signal pins against [dict size $order] in [file tail $::env(HANDOFF_PIN_ORDER)], each on its edge and layer[expr {[llength $wrong] ? ", not: [first_items $wrong]" : ""}]"
 }
 
 # each mode's constraints stand alone and read back on the netlist into the same commands
