@@ -6,9 +6,9 @@ proc route_on_layers {layers nets} {
 }
 
 # hold repair on the extracted wires of the routed design, which reroutes the nets it changes
-proc repair_routed_hold {hold_margin slew_margin rules drc_report} {
+proc repair_routed_hold {hold_margin slew_margin cap_margin rules drc_report} {
   repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
-    -design_args [list -slew_margin $slew_margin] -route_args [list -output_drc $drc_report]
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] -route_args [list -output_drc $drc_report]
 }
 
 # hold repair that pads only the ends under the margin. Without -hold_missed_only the repair also pads
