@@ -118,6 +118,7 @@ OPENROAD := openroad
 -include scripts/clock_checks.mk
 -include flow/handoff.mk
 -include tests/checks/checks.mk
+-include tests/mutants/mutants.mk
 
 # equivalence of a netlist with the RTL
 EQ_SOURCE ?= synth
@@ -196,7 +197,8 @@ cases-check: cases
 	git diff --exit-code -- tests/cases
 	test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)"
 
-CI_STEPS := cases-check test-addressing !test-addressing-fault function reset-x !reset-x-fault synth equivalence place \
+CI_STEPS := cases-check test-addressing !test-addressing-fault function bench-internal !memory-enable-fault \
+    !gated-clock-fault reset-x !reset-x-fault synth equivalence place \
     equivalence:EQ_SOURCE=layout early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
     scan-shift !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault \
     final route-check !route-check-fault power-sources-check !power-sources-check-fault equivalence:EQ_SOURCE=final \
@@ -207,7 +209,7 @@ CI_STEPS := cases-check test-addressing !test-addressing-fault function reset-x 
 # from a clean checkout to GDS, the whole sign-off run and the project's own checks on the routed block
 SIGNOFF_STEPS := final floorplan-check route-check power-sources-check clock-slew clock-latency clock-layers \
     reset-x-netlist:NETLIST_STAGE=final scan-shift:NETLIST_STAGE=final echo-latency-netlist:NETLIST_STAGE=final \
-    handoff signoff-run
+    handoff beat-count-equivalence !beat-count-equivalence-fault signoff-run
 
 # $(call run_steps,name,steps): each step is a target with an optional make variable after a colon, and a
 # leading ! for a fault target that must fail. Every step runs, and the list fails when one does.
@@ -233,4 +235,4 @@ signoff:
 
 clean:
 	rm -rf $(GRADE_DIR) $(SYNTH_DIR) build/eq build/signoff $(FLOW_DIR) build/clock_checks build/handoff build/checks \
-	    build/power build/chip_trial
+	    build/power build/chip_trial build/mutants

@@ -385,3 +385,42 @@ Resource conflicts
      - never in the same cycle: the head reads end before sample M' <= 256 of the output pass and the tail writes start at sample N - M >= 256
    * - the first line configuration after a core reset against the table fill
      - s_axis_tready stays 0 until the fill ends
+
+Memory access
+-------------
+
+Each unit registers its memory requests at the macro edge, so a macro port is accessed in the core_clk cycle after the cycle of the request.
+A read is a cycle with the memory enable and the read enable at 1, a write one with the memory enable and the write enable at 1, and a write with the read enable at 1 also counts as a read.
+A port is accessed only in the cycle after its unit requests that access, and its memory enable is 0 in every other cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - macro
+     - unit
+     - read requested by
+     - write requested by
+   * - bank b, port A
+     - bank b
+     - bank_read_en[b] of the address generator
+     - never written
+   * - bank b, port B
+     - bank b
+     - never read
+     - bank_write_en[b] of the address generator
+   * - sin/cos table of lane l
+     - twiddle table
+     - table_read[l] of the lane's phase generator
+     - fill_en of the table fill
+   * - overlap store, both halves
+     - blender
+     - out_valid in a head beat
+     - out_valid in a withheld tail beat
+   * - seam table
+     - blender
+     - out_valid in a head beat while the seam table is valid
+     - seam_wr_en of the packet decoder
+
+The read and write requests of a unit never meet in one cycle, so no single-port macro has its read and write enables at 1 together.
+While the core is in reset and during the table fill that follows, the only accesses are the table fill's writes.

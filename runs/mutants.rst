@@ -1,37 +1,137 @@
 Coverage and mutants
 ====================
 
-The sign-off command's coverage and mutant checks ran on the RTL of commit e6d3daf with the twelve bench runs (``make function``, four cores, 8 min 20 s).
+The sign-off command's coverage and mutant checks were run again as ``signoff run signoff/bfe.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mutants_dev`` (run mutants_dev, four cores, mutants in 511 s).
+It ran on commit 10c8032 with uncommitted changes in the working tree: the bench (tb/bfe_tb.sv, tb/bfe_checks.sv), the mutant targets in tests/mutants/ and the interface specification's section Memory access.
+The RTL is the frozen one, so the command drew the same mutants as in the earlier run on commit e6d3daf.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - bar
-     - result
+     - e6d3daf
+     - mutants_dev
+     - mutants_dev_bound
+   * - design
+     - all items
+     - passed
+     - passed
+     - failed, bench/inside
    * - line and branch coverage
      - 90 %
+     - passed
+     - passed
      - passed
    * - mutants over all modules
      - 26 of 30
      - 29 caught
+     - 29 caught
+     - 30 caught
    * - mutants in control logic
      - 14 of 20
      - 17 caught
+     - 17 caught
+     - 19 caught
+   * - survivors
+     -
+     - 12, 94, 98, 109
+     - 12, 94, 98, 109
+     - 98
 
-Four mutants survived.
-None of them changes what a port shows in a zero-delay simulation, so no bench run can catch it.
+Cause and fix
+-------------
+
+None of the four survivors changes what a port shows in a zero-delay simulation, so a bench that watches only the ports cannot catch them.
+Three of them can be seen inside the design: an enable at a macro's pins, and the edge on which a gated clock rises.
+Checks for both are bound into the design in tb/bfe_checks.sv:
+
+* the memory access rule of the interface specification, section Memory access, bound to every bank, twiddle table and the blender, compares each macro port's read and write with its unit's request of the cycle before;
+* two consequences of that rule that need only the macro pins, bound to the kit's macro models: no single-port macro reads and writes in one cycle, and no macro is enabled during a core reset or the table fill except a table that the fill writes;
+* a check bound to the kit's clock gate cell that each gated clock rises at the same time as core_clk and while core_clk is 1.
+
+The sign-off command runs its mutants on a flat netlist in which only the macros and the clock gates keep their instance names, so there only the pin checks and the clock check run.
+The request check runs on the RTL.
+
+The sign-off command's design check refuses a bench that reaches inside the design, and it counts every bind:
+
+::
+
+    FAIL  design       13 of 14 items passed, 2 s
+            fail bench/inside: 12 places where the bench reaches inside the design: tb/bfe_checks.sv:67 bind bfe_bank, ...
+
+Run mutants_dev_bound is the same command with tb/bfe_checks.sv added to the bench list of design.json and ``--out build/signoff/mutants_dev_bound``.
+It caught 12, 94 and 109, each first in test=reset_both, but failed the design check, so design.json keeps the sign-off bench alone and mutants_dev is the run of record.
+The internal checks run in the project's own targets instead, in the simulator, with the sign-off bench's twelve runs.
+
+Former survivors
+----------------
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no test sees it
-   * - clock of an input buffer entry's clock gate inverted (bfe_clock_gate, u_stream_in entry 0)
-     - the entry loads from the pin register, which changes only at the rising edge, so the falling edge takes the same value half a cycle early; only timing differs
-   * - read enable of the upper overlap macro stuck at 1 (bfe_sram_1p)
-     - the macro then also reads during tail writes, and the blender uses its output only in head-blend beats, which never meet a tail write
-   * - bit 3 of the decoder's beat counter set when a configuration header is taken (bfe_packet_decoder line 214)
-     - a configuration packet counts its beats with bits 1 and 0 only, and a seam header clears the counter before bit 3 is read
-   * - memory enable of sin/cos table 0 stuck at 1 (bfe_sram_1p)
-     - the table is then read in every cycle, and the lane uses its output only in the cycles that follow a twiddle request; the bench does not run in scan mode, where the enable matters
+     - outcome
+   * - 12, clock of input buffer entry 0's clock gate inverted
+     - caught by the clock check in the simulator (``make gated-clock-fault``) and in mutants_dev_bound; survives the sign-off bench
+   * - 94, read enable of the upper overlap half stuck at 1
+     - caught by the request check and the pin check in the simulator (``make memory-enable-fault MEMORY_FAULT=overlap_read``) and in mutants_dev_bound; survives the sign-off bench
+   * - 98, bit 3 of the decoder's beat counter stuck at 1 while no header is taken
+     - equivalent to the design, proved by ``make beat-count-equivalence``; survives, since no input reaches it
+   * - 109, memory enable of sin/cos table 0 stuck at 1
+     - caught by the request check and the pin check in the simulator (``make memory-enable-fault``) and in mutants_dev_bound; survives the sign-off bench
+
+Mutant 98 sets bit 3 only in the HEADER state, and taking a line configuration or seam header clears the counter before the CONFIG or SEAM state reads it.
+It does reach seam_wr_addr, whose bit 4 then differs while seam_wr_en is 0.
+The proof is in two parts, each a miter of Yosys with the kit's cells cut at their pins (inputs compared, outputs shared) and both sides starting from zeros, solved by ABC's ``&scorr`` and ``pdr``:
+
+* the packet decoder against the patched copy (tests/mutants/beat_count.patch applied under build/): every output is equal, and seam_wr_addr is equal whenever seam_wr_en is 1 (``Property proved``, 159 s);
+* the blender against itself with seam_wr_addr replaced by a free value while seam_wr_en is 0: every output and macro pin is equal (``Property proved``, 6 s).
+
+seam_wr_addr has no reader in bfe but the blender, so the two parts together give the whole design.
+A proof over the whole of bfe was not tried, and the sign-off command's own proof of 98 was undecided in both runs.
+
+Own targets
+-----------
+
+Each target runs from ``tests/mutants/mutants.mk`` and writes under build/mutants/.
+The bench faults apply a mutant as a patch to a copy of rtl/ and run the seam case alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - target
+     - result in this run
+     - time
+   * - ``bench-internal``
+     - 12 passed, 0 failed
+     - 45 s
+   * - ``memory-enable-fault``
+     - ``BENCH FAIL case seam: bfe_tb.dut.g_table[0].u_table.u_sram.g_512x32.u_macro.u_pins: memory enabled at 24 ns during a core reset or the table fill``
+     - 1 s
+   * - ``memory-enable-fault MEMORY_FAULT=overlap_read``
+     - ``BENCH FAIL case seam: bfe_tb.dut.u_blender.u_overlap_high.g_256x64.u_macro.u_pins: memory read and write together at 57552 ns``
+     - 1 s
+   * - ``gated-clock-fault``
+     - ``BENCH FAIL case seam: bfe_tb.dut.u_stream_in.g_entry[0].u_gate.u_cell.u_rise_check: gated clock rose at 43256 ns, not with core_clk``
+     - 1 s
+   * - ``beat-count-equivalence``
+     - both parts ``Property proved``
+     - 4 min 19 s
+   * - ``beat-count-equivalence-fault``
+     - the seam count started at 8 and the blender masked by seam_begin: both parts ``was asserted in frame``
+     - 1 min 38 s
+
+With the pin checks out of the way, the request check alone caught 94 and 109 in a Verilator build of the patched copies (``memory read at 57556 ns without a read request in the cycle before`` and ``memory read at 28 ns ...``).
+A clock gate fed through a 1 ns delay was caught too (``gated clock rose at 43253 ns, not with core_clk``).
+
+The sign-off bench keeps its figures: 57,444 cycles and a line interval of 7,408 cycles in test=workload.
+Its Verilator build executes 1,670,392,323 instructions in test=workload against 1,670,392,452 before (callgrind), and 1,722,901,607 with the internal checks bound, 3.1 % more.
+
+Not checked
+-----------
+
+* The gate-level runs of the sign-off command were not run with the changed bench, whose only change for them is the time stamp of the core_clk rise.
+* The pin checks have no bind for the bank macro of the two-lane build, so with ``LANES=2`` only the request check covers the banks.
+* The internal checks do not run under the sign-off command, so its mutant figures stay at 29 of 30 and 17 of 20 as long as its design check refuses a bound check.

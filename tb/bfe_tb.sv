@@ -22,6 +22,7 @@ module bfe_tb;
 
   // clocks and resets
   real period_ns = 8.0;
+  realtime core_rise = 0.0;
   logic core_clk = 1'b0;
   logic echo_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -121,7 +122,12 @@ module bfe_tb;
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(period_ns / 2.0);
+      // taken before the edge, so that the gated clock checks never race it
+      if (!core_clk) core_rise = $realtime;
+      core_clk = ~core_clk;
+    end
   end
 
   // echo_clk starts 3.7 ns late so that no edge of it meets a core_clk edge
