@@ -274,6 +274,12 @@ A net that drives only tree buffers and clock gates is above the leaf level.
 It gets the grade's clock rule (0.40 um width and 0.42 um spacing) and is routed on Metal4 and Metal5 only, while the leaf nets use Metal2 to Metal5 at the default width.
 The constraints are read again once the tree is built, with propagated clocks, so that the port budgets count from the real clock arrival, and timing is then repaired.
 
+The layout stages repair toward margins that cover the difference between their own timing and sign-off's.
+Setup is repaired to 0.2 ns, because sign-off read a reset recovery 0.23 ns and a bank read 0.18 ns below the layout stages' figures, both on long wires at the slow corner.
+Hold is repaired to 0.1 ns at the slow and fast corners, and to 0.15 ns at the macro inputs and the input port registers, whose clock pins take 0.1 ns of hold uncertainty in the layout stages alone.
+Sign-off read the seam table's inputs 0.11 ns below the layout stages' figure, with the macro clock 0.2 ns behind the registers' clock, and the echo input registers 0.12 ns below it, since their port budget counts from the clock of the east echo registers.
+Transition keeps a margin of 30 % and load one of 15 %, because sign-off scales the slow corner's capacitance by 1.12 and read a hold cell's input transition 25 % above the layout stages' figure.
+
 The routed trees have 426 nets above the leaf level.
 At the slow corner core_clk arrives at its registers and macro clock pins between 2.145 ns (a sin/cos table's clock pin) and 2.363 ns and echo_clk between 1.267 and 1.493 ns, with a worst clock transition of 0.306 and 0.349 ns, as the clock checks of ``make signoff`` at commit 9781457 read.
 The echo_clk figure covers both echo stages, the west and the east one, whose arrivals differ by at most that spread of 0.226 ns.
@@ -353,35 +359,87 @@ The core is sized from the synthesized area at 62 % starting utilization, cells 
 The die adds 10.08 um on each side and 11.34 um at the top and bottom, so that both edges stay on the site and track grids.
 
 The macros stand in two columns at the west and east edges.
-Each column holds, from north to south, a sin/cos table, two bank pairs, a second table and the overlap store, with the seam table at the south end of the west column.
+Each column holds, from north to south, a sin/cos table, two bank pairs, a second table and an overlap half.
+The seam table stands in the east column between the lower table and the lowest bank, with its pins turned north into a channel of its own under the back of that bank.
 The banks of a pair face each other across a routing channel, so that the pins of both lie on the channel, which opens toward the lanes in the center.
 The center holds only logic.
 A gap between the two bank pairs of each column carries the echo bus, whose first stage stands at the west edge and whose second stage at the east edge.
-A strip of 30 um between the core edge and each column carries the table write nets, which run from one table of a column to the other.
+A strip of 40 um between the core edge and each column carries the table write nets, which run from one table of a column to the other.
+
+The banks of both columns stand at one height, so that the echo gap lines up across the block.
+The east column, which holds the seam table as well, is the taller stack, and it sets the bank height.
+Every gap but the bank channels has a fixed height, and the two bank channels share what the core height leaves.
 
 .. list-table::
    :header-rows: 1
 
    * - gap
-     - least
-     - planned
-   * - bank channel
-     - 80 um
-     - 100 um
-   * - table channel
-     - 50 um
-     - 60 um
-   * - overlap channel
-     - 60 um
-     - 90 um
+     - height
+     - pins on it
+   * - bank channel (four)
+     - 102.06 um, the rest of the core height
+     - both banks of a pair, about 240 live pins
+   * - north table channel
+     - 52.92 um, and the rounding rest
+     - one table
+   * - west overlap channel
+     - 151.30 um, the rest of the west column
+     - the low overlap half
+   * - east overlap channel
+     - 71.82 um
+     - the high overlap half and the lower east table
+   * - lower west table channel
+     - 52.92 um
+     - one table
+   * - seam channel
+     - 56.70 um
+     - the seam table
+   * - gap between the lower east table and the seam table
+     - 11.34 um
+     - none
    * - echo gap
-     - 90 um
-     - 140 um
+     - 86.94 um
+     - none
 
-The column gaps share whatever height the core leaves above the macros, between their least and planned sizes.
 Macros carry a halo of 20 um.
-Partial blockages limit placement to 20 % in the echo gap and to 40 % over the last 150 um of each bank channel, because plain soft blockages are filled again by legalization and repair.
-The buffers of the echo ports are held in the echo regions, which took most of the global-route overflow away in the trial runs.
+The 35 um in the middle of each bank channel have no rows.
+Lane logic had spread into the bank channels, about four fifths of the cells there, and its wires crowded the channel mouths.
+The 27 um of rows left beside the halos hold the banks' capture flip-flops, edge registers, hold cells and ties, about 13,000 um2 a channel after the clock tree stage, two thirds of those rows.
+A partial blockage limits placement to 20 % in the echo gap.
+The echo registers and the buffers of the echo ports are held in regions of 360 um at the west and east ends of the echo gap.
+
+Every macro output goes into a flip-flop at the macro's pins, because the reads leave little of the cycle for wire.
+The timing-driven placer pulls those 576 flip-flops toward their loads in the center, up to a millimetre from the macro.
+Each one is therefore set in front of its pin, beyond the halo, and held there through global placement, so that the placer's buffers on the read nets stay short, and detailed placement then legalizes it with the rest.
+
+Global routing keeps a reserve of capacity on every signal layer and must end without overflow before detailed routing starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - reserve
+     - share for ECOs
+     - share for what global routing does not count
+   * - Metal2
+     - 0.30
+     - 0.10
+     - 0.20, pin access: the landing of each cell pin
+   * - Metal3
+     - 0.30
+     - 0.10
+     - 0.20, pin access: the first jogs out of the pins
+   * - Metal4
+     - 0.15
+     - 0.10
+     - 0.05, the clock trunks at twice the width and spacing
+   * - Metal5
+     - 0.15
+     - 0.10
+     - 0.05, the clock trunks at twice the width and spacing
+
+The share for ECOs covers the second engine's changes and later metal ECOs, in spare cells, hold cells and repair buffers.
+The run record of the routing reserve gives the trial routes that shaped the floorplan.
 
 Pins follow the data flow: the input stream, the clock and reset of the core and the scan inputs on the north edge, the output stream and the scan outputs on the south edge, the echo inputs with their clock and reset on the west edge and the echo outputs on the east edge.
 Input and output samples are ordered by lane, and echo bit i stands at the same height on both edges.
@@ -391,7 +449,12 @@ Power grid
 ----------
 
 The standard-cell rows take Metal1 rails.
-TopMetal1 straps of 8 um at a pitch of 50.4 um cross them and carry the block's supply pins.
+TopMetal1 straps of 16 um at a pitch of 100.8 um cross them and carry the block's supply pins.
+Each rail joins each strap of its net by a via stack from Metal1 to TopMetal1, and every stack blocks tracks on Metal2 to Metal5.
+Straps of 16 um at 100.8 um give the same TopMetal1 density as straps of 8 um at 50.4 um (31.7 %, above the kit's least of 25 %), with half the stacks.
+A stack takes horizontal tracks at every rail, so a strap at a bank channel's mouth, where all of the channel's wires turn toward the center, costs routing there.
+The strap offset is 14.88 um from the core's west edge to the first strap's centre line, and at that offset a strap stands over the east bank channel mouths.
+Global routing meets its reserve there all the same (run record Routing reserve).
 A macro grid puts Metal5 straps across every macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!).
 The core grid has no Metal5 straps, because they would run parallel to the rails and add no path, and so Metal5 stays free for the echo bus and the clock trunks.
 TopMetal2 is left to the chip.

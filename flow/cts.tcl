@@ -123,11 +123,12 @@ puts "trunk nets: [llength $trunk_nets] on $clock_layers with $trunk_rule"
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+widen_hold_margins
 
-# sign-off extracts the slow corner with its maximum wire values, so data slew keeps a margin
+# sign-off extracts the slow corner with its maximum wire values, so data slew and load keep a margin
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
-repair_timing -setup
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

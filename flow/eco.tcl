@@ -134,7 +134,7 @@ while {[llength $left] > 0 && $rounds < 3} {
   # repairs, each only where the timer still shows a miss
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
       + [sta::max_fanout_violation_count] > 0} {
-    repair_design -slew_margin $slew_margin
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   }
   if {[worst_slack max] < [dict get $targets setup]} {
     repair_timing -setup -setup_margin [dict get $targets setup]

@@ -99,43 +99,51 @@ lassign [size_of [[lindex $tables 0] getMaster]] table_width table_height
 lassign [size_of [[lindex $overlaps 0] getMaster]] overlap_width overlap_height
 lassign [size_of [[lindex $seams 0] getMaster]] seam_width seam_height
 
-# column stacks, gaps scaled to the core height
-set west_macros [expr {2 * $table_height + 4 * $bank_height + $seam_height + $overlap_height}]
-set gap_names {bank_channel table_channel store_channel echo_gap back_gap}
-set gap_counts {2 2 1 1 1}
-set least 0.0
-set planned 0.0
-foreach name $gap_names count $gap_counts {
-  set least [expr {$least + $count * [lindex [set $name] 0]}]
-  set planned [expr {$planned + $count * [lindex [set $name] 1]}]
+# column stacks
+# The banks of both columns stand at one height, so that the echo gap lines up across the block. The
+# column with the seam table is the taller one and sets the bank height. The fixed gaps take their rows
+# from the settings and the two bank channels share what is left.
+set seam_east [expr {$seam_column eq "east"}]
+set fixed_gaps [expr {$table_channel + $echo_gap + $store_channel}]
+if {$seam_east} {
+  set fixed_gaps [expr {$fixed_gaps + $back_gap + $seam_channel}]
+} else {
+  set fixed_gaps [expr {$fixed_gaps + $seam_channel + $table_channel}]
 }
-set share [expr {($core_height - $west_macros - $least) / ($planned - $least)}]
-if {$share < 0} {
-  error [format "floorplan: the west column needs %.1f um more core height" \
-    [expr {$west_macros + $least - $core_height}]]
+set tall_column [expr {2 * $table_height + 4 * $bank_height + $seam_height + $overlap_height}]
+set bank_rows [expr {int(floor(($core_height - $tall_column - $fixed_gaps) / 2.0 / $row_height + 1e-6))}]
+set gap(bank_channel) [expr {$bank_rows * $row_height}]
+if {$gap(bank_channel) < $bank_channel_least} {
+  error [format "floorplan: bank channels of %.2f um, less than the least of %.1f um" \
+    $gap(bank_channel) $bank_channel_least]
 }
-set share [expr {min($share, 1.0)}]
-foreach name $gap_names {
-  lassign [set $name] low high
-  set gap($name) [expr {floor(($low + $share * ($high - $low)) / $row_height) * $row_height}]
+foreach name {table_channel echo_gap store_channel back_gap seam_channel} {
+  set gap($name) [expr {round([set $name] / $row_height) * $row_height}]
 }
 
-set seam_y [expr {$core_y0 + $overlap_height + $gap(store_channel)}]
-set west_table_y [expr {$seam_y + $seam_height + $gap(back_gap)}]
+# bottom of each column, from the south edge up: the overlap half, its channel and a table. The seam
+# table turns its pins north, into a channel of its own under the back of the lowest bank.
 set east_table_y [expr {$core_y0 + $overlap_height + $gap(store_channel)}]
-set lowest_bank_y [expr {max($west_table_y + $table_height + $gap(table_channel),
-                             $east_table_y + $table_height + $gap(back_gap))}]
-set top_table_y [expr {$core_y1 - $table_height}]
-set bank_stack [expr {4 * $bank_height + 2 * $gap(bank_channel) + $gap(echo_gap)}]
-set highest_bank_y [expr {$top_table_y - $gap(table_channel) - $bank_stack}]
-
-# echo gap near mid-height
-set centred_y [expr {$core_y0 + $core_height / 2.0 - 2 * $bank_height - $gap(bank_channel) - $gap(echo_gap) / 2.0}]
-set bank_y [expr {min(max($centred_y, $lowest_bank_y), $highest_bank_y)}]
+if {$seam_east} {
+  set seam_y [expr {$east_table_y + $table_height + $gap(back_gap)}]
+  set east_top [expr {$seam_y + $seam_height + $gap(seam_channel)}]
+  set bank_y $east_top
+  set west_table_y [expr {$bank_y - $gap(table_channel) - $table_height}]
+} else {
+  set seam_y [expr {$core_y0 + $overlap_height + $gap(store_channel)}]
+  set west_table_y [expr {$seam_y + $seam_height + $gap(seam_channel)}]
+  set bank_y [expr {$west_table_y + $table_height + $gap(table_channel)}]
+}
 set bank_y [expr {$core_y0 + ceil(($bank_y - $core_y0) / $row_height - 1e-6) * $row_height}]
+set gap(west_store_channel) [expr {$west_table_y - $core_y0 - $overlap_height}]
+set top_table_y [expr {$core_y1 - $table_height}]
 set pair_pitch [expr {2 * $bank_height + $gap(bank_channel) + $gap(echo_gap)}]
 set echo_y0 [expr {$bank_y + 2 * $bank_height + $gap(bank_channel)}]
 set echo_y1 [expr {$echo_y0 + $gap(echo_gap)}]
+set gap(north_table_channel) [expr {$top_table_y - $bank_y - 2 * $pair_pitch + $gap(echo_gap)}]
+if {$gap(north_table_channel) < $gap(table_channel) - 1e-6} {
+  error [format "floorplan: the north table channel came out at %.2f um" $gap(north_table_channel)]
+}
 
 proc put {inst x y orient} {
   global core_x0 core_y0 site_width row_height
@@ -171,8 +179,12 @@ put [lindex $tables 3] $east_table_x $east_table_y MY
 
 # overlap store and seam table
 put [lindex $overlaps 0] $west_x $core_y0 MX
-put [lindex $seams 0] $west_x $seam_y R0
 put [lindex $overlaps 1] $east_overlap_x $core_y0 R180
+if {$seam_east} {
+  put [lindex $seams 0] [expr {$east_x - $seam_width}] $seam_y R180
+} else {
+  put [lindex $seams 0] $west_x $seam_y MX
+}
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -196,24 +208,29 @@ foreach {stage x0 x1} [list stage1 $core_x0 [expr {$core_x0 + $echo_region_width
   puts "floorplan: $members echo $stage registers held in echo_$stage"
 }
 
-# partial blockages keep lane logic out of the echo gap and the channel mouths, which global routing found
-# crowded. The echo registers, the edge registers and the bus repeaters still fit at the densities given.
+# a partial blockage keeps lane logic out of the echo gap, where the echo registers, the edge registers
+# and the bus repeaters still fit at the density given
 set column_width [expr {max($bank_width, $table_width, $overlap_width, $seam_width) + $macro_halo}]
 set west_x1 [expr {$west_x + $column_width}]
 set east_x0 [expr {$east_x - $column_width}]
-proc thin_out {x0 y0 x1 y1 density} {
+proc block {x0 y0 x1 y1 {density {}}} {
   set blockage [odb::dbBlockage_create [ord::get_db_block] [micron $x0] [micron $y0] [micron $x1] [micron $y1]]
-  $blockage setMaxDensity $density
+  if {$density ne ""} {
+    $blockage setMaxDensity $density
+  }
 }
-thin_out [expr {$core_x0 + $echo_region_width}] $echo_y0 $west_x1 $echo_y1 $echo_gap_density
-thin_out $east_x0 $echo_y0 [expr {$core_x1 - $echo_region_width}] $echo_y1 $echo_gap_density
-set west_mouth [expr {$west_x + $bank_width - $mouth_length}]
-set east_mouth [expr {$east_x - $bank_width + $mouth_length}]
+block [expr {$core_x0 + $echo_region_width}] $echo_y0 $west_x1 $echo_y1 $echo_gap_density
+block $east_x0 $echo_y0 [expr {$core_x1 - $echo_region_width}] $echo_y1 $echo_gap_density
+
+# Lane logic that spreads into a bank channel sends its wires out through the channel mouth, which global
+# routing found crowded. The rows in the middle of each bank channel are taken away, and the rows beside
+# the halos keep room for the banks' own edge registers, hold cells and ties.
 foreach lower_y [list $bank_y [expr {$bank_y + $pair_pitch}]] {
-  set y0 [expr {$lower_y + $bank_height}]
-  set y1 [expr {$y0 + $gap(bank_channel)}]
-  thin_out $west_mouth $y0 $west_x1 $y1 $mouth_density
-  thin_out $east_x0 $y0 $east_mouth $y1 $mouth_density
+  set middle [expr {$lower_y + $bank_height + $gap(bank_channel) / 2.0}]
+  set y0 [expr {$middle - $bank_channel_keepout / 2.0}]
+  set y1 [expr {$middle + $bank_channel_keepout / 2.0}]
+  block $west_x $y0 [expr {$west_x + $bank_width}] $y1
+  block $east_bank_x $y0 $east_x $y1
 }
 
 # pins
@@ -331,7 +348,7 @@ puts $out [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_are
 puts $out [format "west_column_x1_um %.2f" $west_x1]
 puts $out [format "east_column_x0_um %.2f" $east_x0]
 puts $out [format "echo_gap_y_um %.2f %.2f" $echo_y0 $echo_y1]
-foreach name $gap_names {
+foreach name [lsort [array names gap]] {
   puts $out [format "%s_um %.2f" $name $gap($name)]
 }
 close $out

@@ -118,7 +118,7 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CELL_GDS := $(CELLS)/gds/sg13g2_stdcell.gds
 MACRO_GDS := $(MACROS:%=$(SRAMS)/gds/%.gds)
 
-.PHONY: cts global-route route eco gds final routed-picture
+.PHONY: cts global-route congestion-map route eco gds final routed-picture
 
 cts: $(FLOW_DIR)/7_cts.odb
 	@head -n 2 $(FLOW_DIR)/reports/7_cts.rpt
@@ -128,6 +128,18 @@ cts: $(FLOW_DIR)/7_cts.odb
 global-route: $(FLOW_DIR)/8_grt.odb
 	@head -n 2 $(FLOW_DIR)/reports/8_grt.rpt
 	@grep -E '^Total ' $(FLOW_DIR)/logs/8_grt.log | tail -n 1
+
+# overflow of the global route drawn over the die, from the stage's congestion report. The router writes no
+# report without overflow, and the map is then drawn from an empty one.
+CONGESTION_PICTURE := runs/bfe_congestion.png
+CONGESTION_REPORT := $(FLOW_DIR)/reports/8_grt.congestion.rpt
+congestion-map: $(FLOW_DIR)/8_grt.odb scripts/congestion_map.py
+	@if [[ ! -f $(CONGESTION_REPORT) ]]; then \
+	    grep -Eq '^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ / +[0-9]+ / +0$$' $(FLOW_DIR)/logs/8_grt.log \
+	        || { echo "congestion-map: no report and no overflow-free table in $(FLOW_DIR)/logs/8_grt.log"; exit 1; }; \
+	    : > $(FLOW_DIR)/reports/8_grt.congestion.none; fi
+	python3 scripts/congestion_map.py --def $(PLACED_DEF) --lef $(MACRO_LEFS) --out $(CONGESTION_PICTURE) \
+	    --report $$(ls $(CONGESTION_REPORT) 2>/dev/null || echo $(FLOW_DIR)/reports/8_grt.congestion.none)
 
 route: $(FINAL_DEF)
 	@head -n 2 $(FLOW_DIR)/reports/final.rpt

@@ -2,16 +2,18 @@ set ::clock_tree_built 1
 set stage_input 7_cts.odb
 source flow/load.tcl
 source flow/report.tcl
+source $::env(LAYOUT_HOOKS)
 
 foreach {layers share} $route_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }
+# the router writes the congestion report only where it finds overflow
 set congestion $::env(FLOW_DIR)/reports/8_grt.congestion.rpt
-with_output_to_variable routing {global_route -verbose -congestion_report_file $congestion}
+file delete $congestion
+with_output_to_variable routing {route_global_on_tracks $congestion}
 puts $routing
 
-# overflow stops the flow ahead of detailed routing. The congestion file can keep edges of an earlier
-# iteration, so the total of the final table decides.
+# overflow stops the flow ahead of detailed routing, after the congestion report is written
 if {![regexp -line {^Total\s.*\s(\d+)\s*$} $routing -> overflow]} {
   error "global route: no congestion table in the router's output"
 }

@@ -9,7 +9,7 @@ detailed_route -output_drc $::env(FLOW_DIR)/reports/9_route.drc.rpt -verbose 1
 
 # hold on extracted wires
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-repair_routed_hold $hold_margin $slew_margin $rules $::env(FLOW_DIR)/reports/9_route.drc.rpt
+repair_routed_hold $hold_margin $slew_margin $cap_margin $rules $::env(FLOW_DIR)/reports/9_route.drc.rpt
 
 # diodes on macro outputs
 # a diode that the first route put beside a far load stays on the net once repair has buffered it at the

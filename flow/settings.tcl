@@ -3,7 +3,7 @@ set core_utilization 62.0
 set core_aspect 1.6
 set core_margin_x 10.08
 set core_margin_y 11.34
-set edge_strip 30.0
+set edge_strip 40.0
 set macro_halo 20.0
 
 set bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -11,18 +11,19 @@ set table_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set overlap_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set seam_master RM_IHPSG13_1P_64x64_c2_bm_bist
 
-# gaps in the macro columns, least and planned height in um
-set bank_channel {80.0 100.0}
-set table_channel {50.0 60.0}
-set store_channel {60.0 90.0}
-set echo_gap {90.0 140.0}
-set back_gap {10.0 20.0}
+# gaps in the macro columns in um, rounded to rows. The bank channels take what the core height leaves.
+set seam_column east
+set bank_channel_least 80.0
+set table_channel 52.92
+set store_channel 71.82
+set seam_channel 56.70
+set back_gap 11.34
+set echo_gap 86.94
 
 # echo stages and partial blockages
-set echo_region_width 300.0
+set echo_region_width 360.0
 set echo_gap_density 20.0
-set mouth_length 150.0
-set mouth_density 40.0
+set bank_channel_keepout 35.0
 
 # pins
 set pin_sides {
@@ -43,12 +44,15 @@ set scan_flops {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 set rail_layer Metal1
 set rail_width 0.44
 set strap_layer TopMetal1
-# two straps of 8 um in 50.4 um meet the 25% least density of the top layer without fill
-set strap_width 8.0
-set strap_pitch 50.4
-set strap_offset 12.6
+# two straps of 16 um in 100.8 um meet the 25% least density of the top layer without fill, with half the
+# rail via stacks of 8 um straps at 50.4 um
+set strap_width 16.0
+set strap_pitch 100.8
 # four cuts across keep each rail via stack to about 2 um of the tracks under a strap
 set via_columns 4
+# from the core's west edge to the first strap's centre line. A strap stands over the east bank channel
+# mouths at this offset, and global routing meets its reserve there all the same.
+set strap_offset 14.88
 set macro_pin_layer Metal4
 set macro_strap_layer Metal5
 set macro_strap_width 2.0
@@ -57,7 +61,9 @@ set macro_strap_pitch 15.0
 
 # placement
 set place_density 0.70
-set setup_margin 0.0
+# sign-off read a reset recovery 0.23 ns and a bank read 0.18 ns below the layout stages' figures, both on
+# long wires at the slow corner
+set setup_margin 0.2
 set region_utilization_limit 70.0
 
 # scan chains
@@ -83,13 +89,19 @@ set tie_group_size 8
 set tie_group_span 40.0
 set trunk_rule clock_trunk
 set hold_margin 0.1
+# Sign-off read fast-corner hold up to 0.11 ns below the flow's own figure at the seam table's inputs,
+# whose clock runs 0.2 ns behind their registers'. The macro clock pins take 0.1 ns of hold uncertainty
+# in the flow, the constraints' 0.05 ns and 0.05 ns more, so that only macro inputs get the wider margin.
+set macro_hold_uncertainty 0.1
 set slew_margin 20
+# sign-off scales the slow corner's capacitance by 1.12
+set cap_margin 15
 
 # global route
-# capacity taken off each layer. The mouths of the store and bank channels need every track of Metal3 to
-# Metal5, where 0.3 on Metal3 and 0.15 above left 513 tracks of overflow. Metal2 at 0.2 and 0.25 left a
-# few tracks at the west edge after small changes upstream, and 0.1 cleared them on both layouts tried.
-set route_adjustments {Metal2 0.1 Metal3-Metal5 0.0}
+# capacity held back on each layer, which the plan derives: 0.1 everywhere for later ECOs, 0.2 more on
+# Metal2 and Metal3 for the pin access that global routing does not count, and 0.05 more on Metal4 and
+# Metal5 for the clock trunks at twice the width and spacing
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 
 # detailed route
 set route_threads 8

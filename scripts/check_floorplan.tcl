@@ -218,7 +218,7 @@ foreach {upper lower} {0 1 2 3 4 5 6 7} {
   set top $banks_by_index($upper)
   set bottom $banks_by_index($lower)
   set gap [expr {[lindex [box_of $top] 1] - [lindex [box_of $bottom] 3]}]
-  verdict [expr {[pin_edge $top] eq "south" && [pin_edge $bottom] eq "north" && $gap >= [lindex $bank_channel 0] - 1e-6}] \
+  verdict [expr {[pin_edge $top] eq "south" && [pin_edge $bottom] eq "north" && $gap >= $bank_channel_least - 1e-6}] \
     bank_pair [format "banks %d and %d face to face across %.2f um" $upper $lower $gap]
 }
 foreach {upper lower} {1 2 5 6} {
