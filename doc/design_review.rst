@@ -131,3 +131,31 @@ Second review
      - medium
      - Seam sample i uses weight i. Until a seam packet is written, the blender generates the ramp over M samples from a step in the line configuration.
      - bench ``test=lengths``
+
+Closure review
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - Global routing at a reserve of 0.3 on Metal2 and Metal3 and 0.15 above overflows by 739 tracks at the west overlap channel's mouth, the west edge strip and the bank channel mouths, so it no longer predicts detailed routing and leaves no room for an ECO.
+     - medium
+     - The seam table moves to the east column with a channel of its own, the middle of each bank channel has no rows, the edge strips are 40 um and the straps 16 um at 100.8 um. The plan derives the reserve, and the global route stage stops on any overflow at it.
+     - run record Routing reserve; the global route stage of ``make final``
+   * - 22
+     - The kit's extra DRC rules never ran on the layout, and the requirements allow no waiver on IHP.
+     - medium
+     - A second sign-off configuration runs the decks with the extra rules on a copy of the layout.
+     - run record Extra DRC rules (the layout of commit 9373e05 only)
+   * - 23
+     - A stuck memory enable, a read enable stuck at 1 and an inverted gated clock change nothing at the ports, and bit 3 of the decoder's beat counter is never read, so four mutants survive the bench.
+     - low
+     - The specification states the memory access rule. Bound checks hold every macro enable to it and every gated clock to core_clk, each with a fault target, and an equivalence proof shows the beat counter mutant equal to the design at the blender.
+     - run record Coverage and mutants; ``make bench-internal``, ``make beat-count-equivalence`` and their fault targets

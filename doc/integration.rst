@@ -1,73 +1,281 @@
 Integration notes
 =================
 
-These notes are for the chip integration of ``bfe``.
+``bfe`` is handed over as one flat hard block on IHP SG13G2, with 605 signal pins on its four edges and its supplies VDD and VSS on TopMetal1 straps.
 The chip carries two engines, one per polarization channel, and the second reuses this database unchanged.
+The figures below come from two runs, and each table or sentence names its own.
+The views, the checks and the chip-level trial ran with ``make handoff`` and ``make clock-latency`` on the routed layout of commit 9373e05.
+Slack and IR drop come from the whole sign-off run on the routed layout of commit d23d9f0 (run record Whole sign-off run on the routed layout).
 
 Views
 -----
 
 ``make handoff`` builds every view of the routed block into build/handoff/, with a MANIFEST that names the command behind each file and its sha256.
+It finishes only when the view checks and the chip trial have passed, and none of the views is committed.
+The layout and the netlist are held to the sign-off run and the equivalence target instead.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
+     - checked by
    * - bfe.gds
-     - the layout, with the kit's cell and SRAM layouts merged; passes the kit's DRC (main rules) and LVS decks
+     - the layout, with the kit's cell and SRAM layouts merged
+     - the sign-off run's DRC (main rules) and LVS with the kit's decks
    * - bfe.v
-     - the routed netlist without fill cells, proved equal to the RTL with scan held off
+     - the routed netlist without fill cells
+     - ``make equivalence EQ_SOURCE=final``, with scan held off
    * - bfe.lef
-     - the abstract: pins as placed, supply pins on TopMetal1, obstructions on Metal1 to Metal5 and TopMetal1
+     - the abstract, as the section Block boundary describes it
+     - ``make handoff-lef-check`` and ``make chip-trial``
    * - bfe_slow.lib, bfe_typ.lib, bfe_fast.lib
-     - timing models in the func mode, one corner each
+     - timing models in func mode, one corner each
+     - ``make handoff-liberty-check`` and ``make handoff-corners-check``
+   * - bfe_shift_slow.lib, bfe_shift_fast.lib
+     - timing models in shift mode, slow and fast corner
+     - ``make handoff-liberty-check`` and ``make handoff-corners-check``
    * - bfe.spef
      - parasitics of the routed wires at the nominal corner
+     - read by every model's session, with no check of its own
    * - bfe_func.sdc, bfe_shift.sdc
      - the constraints of each mode, written out to stand alone
+     - ``make handoff-sdc-check``
    * - grade.sdc, clock_ndr.tcl
-     - the grade's derates, transition limits and clock-net rule, from the grade scripts
+     - the grade's derates, transition limits and clock-net rule
+     - copied from the grade scripts' output
    * - pin_order.txt
-     - the pin order, by edge
+     - the pin order by edge, with layer and pin centre
+     - ``make handoff-lef-check``, against the abstract
+   * - scan_chains.txt
+     - the scan chains, flip-flop by flip-flop from scan input to scan output
+     - ``make scan-shift NETLIST_STAGE=final``
    * - clock_layers.rpt
-     - the clock-net layer and width report
+     - the layers and widths of the clock nets
+     - ``make clock-layers``
 
-The placed DEF and netlist (build/flow/6_place_detail.*) and the scan chain list (build/flow/scan_chains.txt) are made by ``make place``.
-
-Every view is rebuilt from the repository by make, and none is committed.
-
-Each timing model is written in a session with its corner alone, from constraints without the driving cell, and must be timed at the chip with propagated clocks and the grade's derates.
-Setup and hold arcs then equal the block's flat timing, and clock-to-output arcs read 3 to 7 ps above it, because the chip derates the block's wires as cells.
-The extraction rules of the kit hold one nominal model, so bfe.spef is nominal and the three models share its wires.
-The sign-off command scales that capacitance by 1.12 and 0.88 for its slow and fast corners.
+The liberty check reads each model back and compares its ports with the netlist's.
+The corners check times each mode's models in a top of their own, as a chip would, and requires every clock-to-output and minimum period to fall from the slow to the fast corner.
+The typical corner has a func model only, because the shift timing of a chip is closed at the slow and fast corners.
 
 Block boundary
 --------------
 
-The die is the core plus 10.08 um on the west and east sides and 11.34 um on the north and south sides.
-The pins stand on the four edges by interface, as the plan's Floorplan section gives, in the order of the pin order file.
-Stream pins are on Metal2, scan pins on Metal4, and echo pins alternate between Metal3 and Metal5 so that they fit the echo gap.
-Signals use Metal1 to Metal5 only.
-TopMetal2 is free over the whole block for the chip's straps.
+The die is 2586.24 x 1625.40 um on the routed layout of commit 9373e05, the core plus 10.08 um on the west and east sides and 11.34 um on the north and south sides.
+The pins stand on the four edges by interface, as the plan's Floorplan section gives, in the order of pin_order.txt.
+
+.. list-table:: Pins by edge and layer, routed layout of commit 9373e05
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+   * - north
+     - s_axis, core_clk, core_rst_n, scan_en, scan_mode, scan_in
+     - Metal2 (136), scan inputs on Metal4 (32)
+   * - south
+     - m_axis, scan_out
+     - Metal2 (145), scan outputs on Metal4 (32)
+   * - west
+     - echo_in, echo_clk, echo_rst_n
+     - Metal3 (66) and Metal5 (65), alternating to fit the echo gap
+   * - east
+     - echo_out
+     - Metal3 (65) and Metal5 (64)
+
+.. list-table:: Layers over the block
+   :header-rows: 1
+
+   * - layer
+     - owner over the block
+     - in the abstract
+   * - Metal1 to Metal5
+     - the block
+     - obstructed over the whole die except the pin shapes of the layer
+   * - TopMetal1
+     - the block's supply straps, which are its pins
+     - pins only; metal that no pin covers would be obstructed, and this layout has none
+   * - TopMetal2
+     - the chip
+     - free
+
+The obstructions leave each signal pin open on its own layer, so the chip reaches it from beyond the die edge on that layer.
+The obstruction abuts the pin on its three inner sides.
+The gaps between the supply straps are open in the abstract, and the block has no metal there.
+Every signal pin carries the antenna areas of the wiring behind it, so the chip's antenna repair can count them.
+
+``make handoff-lef-check`` holds the abstract to the routed DEF and the pin order.
+It fails on a pin whose shapes or layers differ from the DEF's, on an obstruction over a pin of its own layer, on an open spot of Metal1 to Metal5 outside the pins, on TopMetal1 supply metal of the DEF that neither a pin nor an obstruction covers, on anything on TopMetal2 and on a signal pin off the edge, layer or centre that pin_order.txt gives.
+Its fault targets close the first VDD pin shape again with an obstruction (``make handoff-lef-obstruction-fault``) and move s_axis_tvalid to Metal3 (``make handoff-lef-check-fault``).
+The abstract that the router's own option wrote, with every occupied layer closed over the die, failed the check with all 707 pin shapes under an obstruction.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, 8 um wide at a pitch of 50.4 um.
-The chip must connect them from TopMetal2 straps that cross them, and the static IR drop of the block, 2 % per rail, is counted from those crossings.
+The supply pins are the block's TopMetal1 straps, which run north to south from 11.12 to 1614.28 um.
+
+.. list-table:: Supply pins, routed layout of commit 9373e05
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width
+     - pitch
+     - first centre
+   * - VDD
+     - 51
+     - 8 um
+     - 50.4 um
+     - x = 22.68 um
+   * - VSS
+     - 51
+     - 8 um
+     - 50.4 um
+     - x = 47.88 um
+
+The chip must join them from TopMetal2 straps that cross them, and the block's static IR drop is counted from those crossings.
 The block's figure assumes chip straps that run east-west, VDD and VSS in turn every 100.8 um, so each net every 201.6 um, with the first VDD strap at 100.8 um and the first VSS strap at 201.6 um above the block's south edge, each joined to every block strap of its net that it crosses.
 That gives 408 feed points a net, which signoff/power_sources.toml lists (written by ``make power-sources`` from the routed DEF).
-With those feed points the block's own drop is 1.57 mV (0.13 %) on the worst rail at the typical corner with the bench workload, as the run record Whole sign-off run on the routed layout gives.
 A chip grid with a wider pitch feeds the block at fewer points and must be analysed again.
-The chip's own drop above TopMetal1 adds to the block's, so the chip's budget must leave the block its share.
 
-Clocks and resets
------------------
+``make chip-trial`` tries exactly that on the abstract alone.
+It reads the technology LEF and bfe.lef, places bfe once at the origin of a die 20 um wider and taller than the block, lays 10 um TopMetal2 straps of both nets at the pitch and offsets above with the grid builder, and joins them to the block's pins with nothing but the builder's connect rule between TopMetal1 and TopMetal2.
+The pitch and offsets are read from the arguments of the feed point script in the Makefile, and the strap width and margin are the trial's own.
+The trial fails on a strap off its place, on a block supply pin without a joint, on a joint that lies on no pin of its net or comes within a layer's spacing of an obstruction or of the other net, and on joints that do not pair one to one with the feed points.
+Its fault target (``make chip-trial-fault``) runs it on the abstract with the first VDD pin shape closed again.
 
-core_clk and echo_clk are independent.
-Both resets are asynchronous inputs that the block synchronizes, for assertion and release, so they may come from any source.
-Their minimum lengths and recovery are given in the interface specification, section Resets.
+.. list-table:: Chip trial, make chip-trial on the routed layout of commit 9373e05
+   :header-rows: 1
+
+   * - net
+     - chip straps
+     - joints
+     - feed points in power_sources.toml
+     - paired
+   * - VDD
+     - 8
+     - 408
+     - 408
+     - 408
+   * - VSS
+     - 8
+     - 408
+     - 408
+     - 408
+
+Joints and feed points agree because both count the crossings of each 8-strap chip net with the 51 block straps of the same net.
+The grid builder joined the straps to the old abstract's pins as well, through its TopMetal1 obstruction and without a warning, where the trial found 816 joints touching an obstruction.
+
+The requirements allow 2 % static drop per rail and share it out between the levels of a hierarchy.
+The block takes half of it and leaves the other half to the chip's grid above the crossings.
+
+.. list-table:: IR-drop budget per rail, at 1.20 V
+   :header-rows: 1
+
+   * - level
+     - share
+     - figure
+     - run
+   * - block, from the TopMetal2 crossings to the cells
+     - 1 % (12 mV)
+     - 0.13 % (1.57 mV), worst rail, typical corner, bench workload
+     - whole sign-off run on the routed layout of commit d23d9f0, fed at the 408 points a net
+   * - chip, from its supplies to the crossings
+     - 1 % (12 mV)
+     - not analysed here
+     -
+
+Clocks
+------
+
+core_clk and echo_clk are independent, and no signal crosses between them.
+Each has its own tree inside the block, so the chip's tree ends at the block's clock pin and must balance that pin against the insertion delay below.
+
+.. list-table:: Clock pins and periods
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - func
+     - shift
+     - sinks
+   * - core_clk
+     - north edge, Metal2, x = 1304.16 um
+     - 8.0 ns
+     - 40.0 ns
+     - 12,484 register and macro clock pins
+   * - echo_clk
+     - west edge, Metal5, y = 941.22 um
+     - 10.0 ns
+     - 40.0 ns
+     - 260 register clock pins
+
+.. list-table:: Insertion delay from the clock pin, make clock-latency on the routed layout of commit 9373e05
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest (ns)
+     - latest (ns)
+     - spread (ns)
+   * - core_clk
+     - slow
+     - 2.145
+     - 2.363
+     - 0.217
+   * - core_clk
+     - typical
+     - 1.369
+     - 1.503
+     - 0.134
+   * - core_clk
+     - fast
+     - 0.906
+     - 0.997
+     - 0.091
+   * - echo_clk
+     - slow
+     - 1.267
+     - 1.493
+     - 0.226
+   * - echo_clk
+     - typical
+     - 0.818
+     - 0.971
+     - 0.153
+   * - echo_clk
+     - fast
+     - 0.554
+     - 0.663
+     - 0.109
+
+Shift mode reads the same figures, because it uses the same trees.
+The earliest core_clk arrival is a sin/cos table's clock pin at every corner.
+
+Resets
+------
+
+Both resets are asynchronous, active low, and synchronized inside the block for assertion and release, so they may come from any source.
+The interface specification, section Resets, gives their effect and recovery.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pin
+     - minimum length
+     - wire inside the block
+   * - core_rst_n
+     - north edge, Metal2
+     - 4 core_clk cycles
+     - at most 8.0 ns to the first synchronizer stage
+   * - echo_rst_n
+     - west edge, Metal3
+     - 4 echo_clk cycles
+     - at most 10.0 ns to the first synchronizer stage
+
+The reset inputs have no hold requirement, since each synchronizer samples either edge at any time.
+In shift mode scan_mode holds both synchronized resets inactive.
 
 Port timing
 -----------
@@ -91,8 +299,8 @@ Port timing
      - echo_clk
      - 5.0 ns
      - 5.0 ns
-   * - scan
-     - own domain
+   * - scan, and every port in shift mode
+     - the port's own clock
      - 50 % of the period
      - 50 % of the period
 
@@ -100,9 +308,56 @@ Delays count from the mean clock arrival at the block's port registers.
 Every input goes straight into a flip-flop and every output comes straight from one, so the budgets do not depend on logic inside the block.
 Each port expects a driver no stronger than sg13g2_buf_4 and a load of 20 fF.
 
-Test
+Parasitics and timing models
+----------------------------
+
+The kit's extraction rules hold one nominal model, so bfe.spef is nominal and every model shares its wires.
+The sign-off command extracts the layout once and scales the capacitance of every net by 1.12 at its slow corner and by 0.88 at its fast one, with resistance unchanged (its own per-corner SPEFs of this layout differ only in the C_UNIT line).
+To repeat that, the chip reads bfe.spef at the slow and fast corners with the same scaling, for example from copies whose C_UNIT line reads 1.12 PF and 0.88 PF.
+
+Each model is written in a session with its corner and mode alone, from the constraints without the driving cell, and must be timed at the chip with propagated clocks and the grade's derates.
+Setup and hold arcs then equal the block's flat timing on bfe.spef, and clock-to-output arcs read 3 to 11 ps above it, because the chip derates the block's wires as cells (sample ports of the corners check, make handoff on the routed layout of commit 9373e05).
+The shift models keep the arcs of the functional ports, because the data pins of the scan flip-flops stay timed while scan_en is held at 1.
+
+Scan
 ----
 
 In shift mode both clocks run at 25 MHz, scan_en and scan_mode are 1, the synchronized resets are held inactive and every memory enable is off.
-Chain 0 is on echo_clk and chains 1 to 31 are on core_clk.
-The memories have no BIST access from the ports; their BIST pins are tied off.
+Each chain runs from scan_in[k] on the north edge to scan_out[k] on the south edge, both on Metal4 at the same x.
+scan_chains.txt lists every chain from position 0, the flip-flop next to scan_in[k], to the last, which drives scan_out[k].
+
+.. list-table:: Scan chains, scan_chains.txt of the routed layout of commit 9373e05
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - scan input
+     - scan output
+   * - 0
+     - echo_clk
+     - 260
+     - scan_in[0]
+     - scan_out[0]
+   * - 1
+     - core_clk
+     - 401
+     - scan_in[1]
+     - scan_out[1]
+   * - 2 to 31
+     - core_clk
+     - 402 each
+     - scan_in[k]
+     - scan_out[k]
+
+The chip connects each chain to a tester channel of its own, in chain order.
+Where it joins chains to save channels, it joins core_clk chains only, because chain 0 shifts on echo_clk and the block has no lockup latches.
+The memories have no BIST access from the ports, and their BIST pins are tied off.
+
+Known weaknesses
+----------------
+
+- bfe.spef does not match the sign-off command's extraction of the same layout (make handoff on the routed layout of commit 9373e05, against the sign-off command's typical SPEF of that DEF). Summed over all nets it holds 951.8 pF against 925.8 pF, and its resistors add up to 3.96 MOhm against 17.1 MOhm (echo_clk alone reads 0.173 pF and 280 Ohm against 0.152 pF and 720 Ohm). Sign-off sets the resistance of every cut layer before it extracts, and Via3 has none in the platform's technology LEF, but the whole difference has not been traced.
+- The chip trial joins supplies only. No chip router has yet reached the signal pins through the openings in the obstructions, which abut each pin.
+- The grid builder places joints through an obstruction without a warning, so only the trial's own checks catch an abstract that closes a supply pin.
+- The insertion delays and the abstract's figures are those of the routed layout of commit 9373e05, and a new floorplan or strap pattern changes them.

@@ -3,16 +3,16 @@ bfe,bench_cycles,57444
 bfe,bench_line_interval_cycles,7408
 bfe,bench_steady_end_ns,285012
 bfe,bench_steady_start_ns,107220
-bfe,cell_area_um2,1.57799e+06
+bfe,cell_area_um2,1.58573e+06
 bfe,core_area_um2,4.11271e+06
 bfe,die_area_um2,4.20367e+06
 bfe,excepted_endpoints,8
 bfe,exceptions,8
-bfe,hold_slack_ns,0.048742
+bfe,hold_slack_ns,0.051052
 bfe,max_delays_ns,18
 bfe,period_ns,8
-bfe,power_mw,191.69
-bfe,setup_slack_ns,0.206476
+bfe,power_mw,193.062
+bfe,setup_slack_ns,0.138027
 bfe,synth_cells,76304
 bfe,timed_endpoints,52959
-bfe,wire_length_um,5.84258e+06
+bfe,wire_length_um,5.78502e+06

@@ -76,17 +76,20 @@ clock-latency-fault: $(CLOCK_SPEF)
 # layers, widths and spacing of the clock nets, with the report for chip integration
 CLOCK_LAYERS_REPORT := $(CLOCK_CHECKS_DIR)/clock_layers.rpt
 
+# The report is written whenever the check finishes, so that the hand-off carries it with any miss listed.
+# clock-layers then fails on a miss.
 clock-layers: $(CLOCK_LAYERS_REPORT)
+	@grep -E '^(PASS|MISS|check_clock_layers)' $(CLOCK_CHECKS_DIR)/clock_layers.log
+	@exit $$(cat $(CLOCK_CHECKS_DIR)/clock_layers.status)
 
 $(CLOCK_LAYERS_REPORT): $(CLOCK_DB) scripts/check_clock_layers.tcl $(TECH_LEF)
 	@mkdir -p $(CLOCK_CHECKS_DIR)
 	@status=0; $(CLOCK_LAYERS_ENV) CLOCK_LAYERS_REPORT=$@ $(PNR) \
 	    scripts/check_clock_layers.tcl > $(CLOCK_CHECKS_DIR)/clock_layers.log 2>&1 || status=$$?; \
-	    grep -E '^(PASS|MISS|check_clock_layers)' $(CLOCK_CHECKS_DIR)/clock_layers.log || true; \
-	    if ! grep -q '^check_clock_layers: ' $(CLOCK_CHECKS_DIR)/clock_layers.log; then \
+	    if ! grep -q '^check_clock_layers: ' $(CLOCK_CHECKS_DIR)/clock_layers.log || [[ ! -s $@ ]]; then \
 	        tail -n 20 $(CLOCK_CHECKS_DIR)/clock_layers.log; \
-	        echo "$@: the check did not finish (exit $$status)"; exit 1; fi; \
-	    exit $$status
+	        echo "$@: the check did not finish (exit $$status)"; rm -f $@; exit 1; fi; \
+	    echo $$status > $(CLOCK_CHECKS_DIR)/clock_layers.status
 
 # the same check with a 50 um Metal2 wire added to a trunk net in the session
 clock-layers-fault: $(CLOCK_DB)

@@ -1,0 +1,16 @@
+Extra DRC rules
+===============
+
+The kit's DRC decks ran with their extra rules, which the main sign-off configuration leaves out at this size, through the configuration signoff/bfe_extra_rules.toml on a copy of the layout:
+``signoff run signoff/bfe_extra_rules.toml --only drc -D layout=COPY --out build/signoff/drc_extra_... -j 4``.
+
+On the routed layout of commit 9373e05 (the layout of commit d23d9f0) the run took 5,992 s and passed with no marker:
+
+::
+
+    PASS  drc          3 of 3 items passed, 5992 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The kit's SRAMs are black boxes to the decks, so no marker inside them was looked for, and the density rules were not run.
+The same run on the layout of commit fd8188d was started and had not finished when this record was written, so the extra rules have not been checked on that layout.
