@@ -200,6 +200,159 @@ if {$rounds > 0} {
   global_connect
 }
 
+# clock trunk pieces narrower than the trunk rule
+# Where a trunk steps between Metal5 tracks beside the rail via stack under a TopMetal1 strap, the router
+# narrows the step to the default width to keep its spacing to the stack, which breaks the trunk rule. Each
+# such piece is closed to routing on its layer, one rule width round it, and its net is routed again. The
+# closures stay for the later rounds, as the step tends to move to the next strap, and go before writing.
+proc wire_boxes {net} {
+  set boxes {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {![$shape isVia]} {
+      set kind [expr {[$iterator isPatch] ? "patch" : "segment"}]
+      lappend boxes [list [[$shape getTechLayer] getName] $kind [$shape xMin] [$shape yMin] [$shape xMax] \
+        [$shape yMax]]
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    lassign [$shape getViaXY] x y
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        lappend boxes [list [$layer getName] via [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc covered {box cover} {
+  set left [list $box]
+  foreach piece $cover {
+    lassign $piece cx0 cy0 cx1 cy1
+    set next {}
+    foreach rest $left {
+      lassign $rest x0 y0 x1 y1
+      if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+        lappend next $rest
+        continue
+      }
+      if {$y0 < $cy0} {
+        lappend next [list $x0 $y0 $x1 $cy0]
+      }
+      if {$cy1 < $y1} {
+        lappend next [list $x0 $cy1 $x1 $y1]
+      }
+      set ym0 [expr {max($y0, $cy0)}]
+      set ym1 [expr {min($y1, $cy1)}]
+      if {$x0 < $cx0} {
+        lappend next [list $x0 $ym0 $cx0 $ym1]
+      }
+      if {$cx1 < $x1} {
+        lappend next [list $cx1 $ym0 $x1 $ym1]
+      }
+    }
+    set left $next
+  }
+  return [expr {[llength $left] == 0}]
+}
+
+# narrow pieces outside the net's wide wire and vias and farther than the reach from its pins, as
+# {net layer x0 y0 x1 y1}
+proc narrow_trunk_pieces {block reach} {
+  set found {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set widths [dict create]
+    foreach layer_rule [$rule getLayerRules] {
+      dict set widths [[$layer_rule getLayer] getName] [$layer_rule getWidth]
+    }
+    set pins [lmap term [concat [$net getITerms] [$net getBTerms]] {$term getBBox}]
+    set boxes [wire_boxes $net]
+    foreach box $boxes {
+      lassign $box layer kind x0 y0 x1 y1
+      if {$kind ne "segment" || ![dict exists $widths $layer]} {
+        continue
+      }
+      set width [dict get $widths $layer]
+      if {min($x1 - $x0, $y1 - $y0) >= $width} {
+        continue
+      }
+      set cover [lmap other $boxes {
+        lassign $other other_layer other_kind ox0 oy0 ox1 oy1
+        if {$other_layer ne $layer || ($other_kind ne "via" && min($ox1 - $ox0, $oy1 - $oy0) < $width)} continue
+        list $ox0 $oy0 $ox1 $oy1
+      }]
+      if {[covered [list $x0 $y0 $x1 $y1] $cover]} {
+        continue
+      }
+      set near 0
+      if {max($x1 - $x0, $y1 - $y0) - min($x1 - $x0, $y1 - $y0) <= $reach} {
+        foreach pin $pins {
+          if {$x0 >= [$pin xMin] - $reach && $x1 <= [$pin xMax] + $reach && $y0 >= [$pin yMin] - $reach \
+              && $y1 <= [$pin yMax] + $reach} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {!$near} {
+        lappend found [list $net $layer [expr {$x0 - $width}] [expr {$y0 - $width}] [expr {$x1 + $width}] \
+          [expr {$y1 + $width}]]
+      }
+    }
+  }
+  return $found
+}
+
+# the longest pin on a trunk net, and one Metal4 pitch for a via that lands past its end
+set reach 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getMTerm] getBBox]
+    set reach [expr {max($reach, [$box dx], [$box dy])}]
+  }
+}
+set reach [expr {$reach + [[[ord::get_db_tech] findLayer Metal4] getPitch]}]
+
+set closures {}
+set trunk_rounds 0
+set pieces [narrow_trunk_pieces $block $reach]
+while {[llength $pieces] > 0 && $trunk_rounds < 6} {
+  incr trunk_rounds
+  set nets [lsort -unique [lmap piece $pieces {lindex $piece 0}]]
+  foreach piece $pieces {
+    lassign $piece net layer x0 y0 x1 y1
+    lappend closures [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1]
+    puts [format "eco: trunk %s narrow on %s at (%.2f, %.2f)" [$net getName] $layer \
+      [expr {($x0 + $x1) / 2.0 / [$block getDbUnitsPerMicron]}] [expr {($y0 + $y1) / 2.0 / [$block getDbUnitsPerMicron]}]]
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/10_eco.drc.rpt -verbose 0
+  set pieces [narrow_trunk_pieces $block $reach]
+}
+foreach closure $closures {
+  odb::dbObstruction_destroy $closure
+}
+puts "eco: trunk rounds $trunk_rounds, narrow trunk pieces left [llength $pieces]"
+
 # checks of the final database
 set antennas [check_antennas -report_file $reports/10_eco.antenna.rpt]
 puts "antenna violations: $antennas"
@@ -239,7 +392,7 @@ puts "unconstrained endpoints: $unconstrained"
 
 # before and after
 set columns [list before $before]
-if {$rounds > 0} {
+if {$rounds > 0 || $trunk_rounds > 0} {
   extract_parasitics -ext_model_file $rules -for_timing
   lappend columns after [measure $block $targets]
 }
@@ -249,6 +402,7 @@ if {$rounds == 0} {
 } else {
   puts $out "repair rounds: $rounds"
 }
+puts $out "clock trunk reroutes: $trunk_rounds, narrow pieces left [llength $pieces]"
 set line [format "%-36s" ""]
 foreach {label values} $columns {
   append line [format "%12s" $label]
