@@ -249,7 +249,8 @@ proc def_layer_metal {path layer tech} {
       }
       lassign [dict get $fields CUTSIZE] cut_x cut_y
       lassign [dict get $fields CUTSPACING] space_x space_y
-      lassign [dict get $fields ROWCOL] rows columns
+      # a via of one cut leaves out ROWCOL
+      lassign [expr {[dict exists $fields ROWCOL] ? [dict get $fields ROWCOL] : {1 1}}] rows columns
       lassign [dict get $fields ENCLOSURE] bottom_x bottom_y top_x top_y
       set enclosure [expr {$layer eq $bottom ? [list $bottom_x $bottom_y] : [list $top_x $top_y]}]
       set half_x [expr {($columns * $cut_x + ($columns - 1) * $space_x + 2 * [lindex $enclosure 0]) * $scale / 2}]
