@@ -106,9 +106,11 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(run_synthesis)
 
 # feed points for the IR-drop analysis, where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
-# The chip runs its straps east-west, VDD and VSS in turn every 100.8 um, as the integration notes give.
+# The chip runs straps of 10 um east-west, VDD and VSS in turn every 50.4 um, as the integration notes give.
+# The grid builder splits the short straps along the west and east edges between the macros into pieces of
+# 145 um and more, and at 100.8 um a net a chip strap crosses every piece.
 POWER_SOURCES := signoff/power_sources.toml
-POWER_SOURCES_ARGS := --pitch 201.6 --first VDD 100.8 --first VSS 201.6
+POWER_SOURCES_ARGS := --pitch 100.8 --width 10.0 --first VDD 50.4 --first VSS 100.8
 
 # fragments of the model, the tests and the layout
 -include model/cases.mk

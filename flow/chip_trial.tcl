@@ -54,17 +54,19 @@ if {[[$tech findLayer $chip_layer] getRoutingLevel] != [[$tech findLayer $strap_
 
 # chip straps, in the terms of the feed point script: --pitch P --first NET Y ...
 set pitch ""
+set chip_width ""
 set firsts {}
 set words $::env(CHIP_STRAPS)
 for {set i 0} {$i < [llength $words]} {incr i} {
   switch -- [lindex $words $i] {
     --pitch { set pitch [lindex $words [incr i]] }
+    --width { set chip_width [lindex $words [incr i]] }
     --first { dict set firsts [lindex $words [incr i]] [lindex $words [incr i]] }
     default { error "CHIP_STRAPS: unread word [lindex $words $i]" }
   }
 }
-if {$pitch eq "" || [dict size $firsts] == 0} {
-  error "CHIP_STRAPS gives no pitch or no first strap: $words"
+if {$pitch eq "" || $chip_width eq "" || [dict size $firsts] == 0} {
+  error "CHIP_STRAPS gives no pitch, width or first strap: $words"
 }
 
 # supply pins of the block
@@ -105,7 +107,7 @@ set_voltage_domain -name CORE -power [dict keys [dict filter $supplies value POW
 # straps, and the joints to the block that only the connect rule makes
 define_pdn_grid -name chip -starts_with POWER
 dict for {net first} $firsts {
-  add_pdn_stripe -grid chip -layer $chip_layer -width $::env(CHIP_STRAP_WIDTH) -pitch $pitch -offset $first -nets $net
+  add_pdn_stripe -grid chip -layer $chip_layer -width $chip_width -pitch $pitch -offset $first -nets $net
 }
 define_pdn_grid -name joints -macro -instances u_bfe
 add_pdn_connect -grid joints -layers [list $strap_layer $chip_layer]

@@ -235,21 +235,20 @@ handoff-sdc-check-fault: $(HANDOFF_DIR)/bfe.v $(HANDOFF_MODES:%=$(HANDOFF_DIR)/b
 	    $(PNR) flow/check_views.tcl > $(HANDOFF_FAULT)/sdc.rpt 2>&1 || status=$$?; \
 	    $(call judge_fault,$@,$(HANDOFF_FAULT)/sdc.rpt,^MISS sdc func: names no file,the sourced procedures)
 
-# chip-level trial of the abstract: the chip's straps at the pitch and offsets of the feed points, joined to the
-# block's supply pins by the grid builder's connect rule alone, each joint held to the feed points. The strap width
-# and the die's margin over the block are the trial's own, since the integration notes give neither.
+# chip-level trial of the abstract: the chip's straps at the pitch, width and offsets of the feed points, joined to
+# the block's supply pins by the grid builder's connect rule alone, each joint held to the feed points. The die's
+# margin over the block is the trial's own.
 CHIP_POWER_SOURCES := $(POWER_SOURCES)
-CHIP_STRAP_WIDTH := 10.0
 CHIP_MARGIN := 20.0
 CHIP_TRIAL_ENV = env TECH_LEF=$(TECH_LEF) FLOW_SETTINGS=$(FLOW_SETTINGS) CHIP_STRAPS="$(POWER_SOURCES_ARGS)" \
-    CHIP_STRAP_WIDTH=$(CHIP_STRAP_WIDTH) CHIP_MARGIN=$(CHIP_MARGIN) POWER_SOURCES=$(CHIP_POWER_SOURCES)
+    CHIP_MARGIN=$(CHIP_MARGIN) POWER_SOURCES=$(CHIP_POWER_SOURCES)
 
 chip-trial: $(CHIP_TRIAL_DIR)/chip_trial.pass
 
 # by content, since one trial folder may serve the abstracts of several hand-off folders
 $(CHIP_TRIAL_DIR)/inputs.sha256: FORCE $(HANDOFF_DIR)/bfe.lef
 	$(call content_stamp,flow/chip_trial.tcl $(HANDOFF_DIR)/bfe.lef $(TECH_LEF) $(FLOW_SETTINGS) $(CHIP_POWER_SOURCES),\
-	    $(POWER_SOURCES_ARGS) $(CHIP_STRAP_WIDTH) $(CHIP_MARGIN))
+	    $(POWER_SOURCES_ARGS) $(CHIP_MARGIN))
 
 $(CHIP_TRIAL_DIR)/chip_trial.pass: $(CHIP_TRIAL_DIR)/inputs.sha256
 	@status=0; $(CHIP_TRIAL_ENV) HANDOFF_LEF=$(HANDOFF_DIR)/bfe.lef CHIP_TRIAL_DIR=$(@D) $(PNR) flow/chip_trial.tcl \
