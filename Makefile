@@ -156,9 +156,10 @@ SIGNOFF_THREADS := 8
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
-# the bench with its coverage and mutants, about 9 minutes
+# the bench with its coverage and mutants. Its simulations are independent, so they take the sign-off run's
+# jobs rather than the layout's pinned thread count.
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
 
 early: $(PLACED_DEF)
 	$(if $(PLACED_DEF),,$(error PLACED_DEF is not defined by the layout fragment))
