@@ -153,9 +153,14 @@ Closure review
      - The kit's extra DRC rules never ran on the layout, and the requirements allow no waiver on IHP.
      - medium
      - A second sign-off configuration runs the decks with the extra rules on a copy of the layout.
-     - run record Extra DRC rules (the layout of commit 9373e05 only)
+     - run record Extra DRC rules (the layouts of commits 9373e05 and fd8188d)
    * - 23
      - A stuck memory enable, a read enable stuck at 1 and an inverted gated clock change nothing at the ports, and bit 3 of the decoder's beat counter is never read, so four mutants survive the bench.
      - low
      - The specification states the memory access rule. Bound checks hold every macro enable to it and every gated clock to core_clk, each with a fault target, and an equivalence proof shows the beat counter mutant equal to the design at the blender.
      - run record Coverage and mutants; ``make bench-internal``, ``make beat-count-equivalence`` and their fault targets
+   * - 24
+     - A clock trunk steps two Metal5 tracks beside the rail via stack under a TopMetal1 strap, and the router draws the step's corner at the default width to keep its spacing, so the clock-net layer check misses by 0.76 um of narrow wire.
+     - low
+     - The ECO stage closes each narrow trunk piece away from the pins to routing and routes its net again, until none is left.
+     - run record Clock trunk step beside a strap's via stack; ``make clock-layers``

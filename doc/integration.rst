@@ -3,9 +3,8 @@ Integration notes
 
 ``bfe`` is handed over as one flat hard block on IHP SG13G2, with 605 signal pins on its four edges and its supplies VDD and VSS on TopMetal1 straps.
 The chip carries two engines, one per polarization channel, and the second reuses this database unchanged.
-The figures below come from two runs, and each table or sentence names its own.
-The views, the checks and the chip-level trial ran with ``make handoff`` and ``make clock-latency`` on the routed layout of commit 9373e05.
-Slack and IR drop come from the whole sign-off run on the routed layout of commit d23d9f0 (run record Whole sign-off run on the routed layout).
+The figures below come from the routed layout of commit 619d55d, which later commits up to release 1.0 leave unchanged, and each table or sentence names its run.
+The views, the checks and the chip-level trial ran with ``make handoff``, ``make clock-slew`` and ``make clock-latency``, and slack and IR drop come from the whole sign-off run that wrote runs/signoff.csv.
 
 Views
 -----
@@ -61,10 +60,10 @@ The typical corner has a func model only, because the shift timing of a chip is 
 Block boundary
 --------------
 
-The die is 2586.24 x 1625.40 um on the routed layout of commit 9373e05, the core plus 10.08 um on the west and east sides and 11.34 um on the north and south sides.
+The die is 2586.24 x 1625.40 um, the core plus 10.08 um on the west and east sides and 11.34 um on the north and south sides.
 The pins stand on the four edges by interface, as the plan's Floorplan section gives, in the order of pin_order.txt.
 
-.. list-table:: Pins by edge and layer, routed layout of commit 9373e05
+.. list-table:: Pins by edge and layer, pin_order.txt of the routed layout
    :header-rows: 1
 
    * - edge
@@ -112,31 +111,37 @@ The abstract that the router's own option wrote, with every occupied layer close
 Power
 -----
 
-The supply pins are the block's TopMetal1 straps, which run north to south from 11.12 to 1614.28 um.
+The supply pins are the block's TopMetal1 straps, which run north to south over the whole core.
+Along the west and east edges the grid builder adds short straps that join the rails of the 40 um edge strips, and it splits them between the macros into pieces of 145 um and more.
 
-.. list-table:: Supply pins, routed layout of commit 9373e05
+.. list-table:: Supply pins, final DEF of the routed layout
    :header-rows: 1
 
    * - net
-     - straps
+     - straps over the core
      - width
      - pitch
      - first centre
+     - edge pieces
    * - VDD
-     - 51
-     - 8 um
-     - 50.4 um
-     - x = 22.68 um
+     - 26
+     - 16 um
+     - 100.8 um
+     - x = 24.96 um
+     - 7 at x = 2564.36 um, 4 um wide
    * - VSS
-     - 51
-     - 8 um
-     - 50.4 um
-     - x = 47.88 um
+     - 25
+     - 16 um
+     - 100.8 um
+     - x = 75.36 um
+     - 7 at x = 10.76 um, 2 um wide, and 7 at x = 2571.20 um, 4 um wide
 
 The chip must join them from TopMetal2 straps that cross them, and the block's static IR drop is counted from those crossings.
-The block's figure assumes chip straps that run east-west, VDD and VSS in turn every 100.8 um, so each net every 201.6 um, with the first VDD strap at 100.8 um and the first VSS strap at 201.6 um above the block's south edge, each joined to every block strap of its net that it crosses.
-That gives 408 feed points a net, which signoff/power_sources.toml lists (written by ``make power-sources`` from the routed DEF).
-A chip grid with a wider pitch feeds the block at fewer points and must be analysed again.
+The block's figure assumes chip straps of 10 um that run east-west, VDD and VSS in turn every 50.4 um, so each net every 100.8 um, with the first VDD strap at 50.4 um and the first VSS strap at 100.8 um above the block's south edge, each joined to every block strap of its net that it crosses.
+At that pitch a strap of each net crosses every piece of the edge straps.
+A feed point is the centre of the part that a chip strap and a block strap share, where the grid builder puts its joint, and the straps that run past the north end of a block strap share only part of their width with it.
+That gives 430 feed points on VDD and 429 on VSS, which signoff/power_sources.toml lists (written by ``make power-sources`` from the routed DEF).
+A chip grid with a wider pitch feeds the block at fewer points, can leave an edge piece unjoined, and must be analysed again.
 
 ``make chip-trial`` tries exactly that on the abstract alone.
 It reads the technology LEF and bfe.lef, places bfe once at the origin of a die 20 um wider and taller than the block, lays 10 um TopMetal2 straps of both nets at the pitch and offsets above with the grid builder, and joins them to the block's pins with nothing but the builder's connect rule between TopMetal1 and TopMetal2.
@@ -144,26 +149,30 @@ The pitch and offsets are read from the arguments of the feed point script in th
 The trial fails on a strap off its place, on a block supply pin without a joint, on a joint that lies on no pin of its net or comes within a layer's spacing of an obstruction or of the other net, and on joints that do not pair one to one with the feed points.
 Its fault target (``make chip-trial-fault``) runs it on the abstract with the first VDD pin shape closed again.
 
-.. list-table:: Chip trial, make chip-trial on the routed layout of commit 9373e05
+.. list-table:: Chip trial, make chip-trial on the routed layout
    :header-rows: 1
 
    * - net
      - chip straps
+     - supply pin shapes, all joined
      - joints
      - feed points in power_sources.toml
      - paired
    * - VDD
-     - 8
-     - 408
-     - 408
-     - 408
+     - 16
+     - 33
+     - 430
+     - 430
+     - 430
    * - VSS
-     - 8
-     - 408
-     - 408
-     - 408
+     - 16
+     - 39
+     - 429
+     - 429
+     - 429
 
-Joints and feed points agree because both count the crossings of each 8-strap chip net with the 51 block straps of the same net.
+With chip straps of each net every 201.6 um, the pitch that an earlier layout with 8 um straps at 50.4 um was given, the trial found the two southern VSS edge pieces without a joint.
+With feed points only where a chip strap's centre line crosses a block strap, it found a joint at the end of a VDD edge piece that held none.
 The grid builder joined the straps to the old abstract's pins as well, through its TopMetal1 obstruction and without a warning, where the trial found 816 joints touching an obstruction.
 
 The requirements allow 2 % static drop per rail and share it out between the levels of a hierarchy.
@@ -178,8 +187,8 @@ The block takes half of it and leaves the other half to the chip's grid above th
      - run
    * - block, from the TopMetal2 crossings to the cells
      - 1 % (12 mV)
-     - 0.13 % (1.57 mV), worst rail, typical corner, bench workload
-     - whole sign-off run on the routed layout of commit d23d9f0, fed at the 408 points a net
+     - 0.22 % (2.63 mV) on VDD and 0.18 % (2.14 mV) on VSS, typical corner, bench workload
+     - whole sign-off run that wrote runs/signoff.csv, fed at the 430 and 429 points of power_sources.toml
    * - chip, from its supplies to the crossings
      - 1 % (12 mV)
      - not analysed here
@@ -205,12 +214,12 @@ Each has its own tree inside the block, so the chip's tree ends at the block's c
      - 40.0 ns
      - 12,484 register and macro clock pins
    * - echo_clk
-     - west edge, Metal5, y = 941.22 um
+     - west edge, Metal5, y = 948.78 um
      - 10.0 ns
      - 40.0 ns
      - 260 register clock pins
 
-.. list-table:: Insertion delay from the clock pin, make clock-latency on the routed layout of commit 9373e05
+.. list-table:: Insertion delay from the clock pin, make clock-latency on the routed layout
    :header-rows: 1
 
    * - clock
@@ -220,37 +229,37 @@ Each has its own tree inside the block, so the chip's tree ends at the block's c
      - spread (ns)
    * - core_clk
      - slow
-     - 2.145
-     - 2.363
-     - 0.217
+     - 1.788
+     - 1.969
+     - 0.181
    * - core_clk
      - typical
-     - 1.369
-     - 1.503
-     - 0.134
+     - 1.147
+     - 1.258
+     - 0.110
    * - core_clk
      - fast
-     - 0.906
-     - 0.997
-     - 0.091
+     - 0.776
+     - 0.849
+     - 0.073
    * - echo_clk
      - slow
-     - 1.267
-     - 1.493
-     - 0.226
+     - 1.253
+     - 1.396
+     - 0.143
    * - echo_clk
      - typical
-     - 0.818
-     - 0.971
-     - 0.153
+     - 0.810
+     - 0.912
+     - 0.103
    * - echo_clk
      - fast
-     - 0.554
-     - 0.663
-     - 0.109
+     - 0.552
+     - 0.629
+     - 0.077
 
 Shift mode reads the same figures, because it uses the same trees.
-The earliest core_clk arrival is a sin/cos table's clock pin at every corner.
+The worst clock transition is 0.275 ns on core_clk and 0.397 ns on echo_clk, both at the slow corner (make clock-slew).
 
 Resets
 ------
@@ -316,7 +325,7 @@ The sign-off command extracts the layout once and scales the capacitance of ever
 To repeat that, the chip reads bfe.spef at the slow and fast corners with the same scaling, for example from copies whose C_UNIT line reads 1.12 PF and 0.88 PF.
 
 Each model is written in a session with its corner and mode alone, from the constraints without the driving cell, and must be timed at the chip with propagated clocks and the grade's derates.
-Setup and hold arcs then equal the block's flat timing on bfe.spef, and clock-to-output arcs read 3 to 11 ps above it, because the chip derates the block's wires as cells (sample ports of the corners check, make handoff on the routed layout of commit 9373e05).
+Setup and hold arcs then equal the block's flat timing on bfe.spef, and clock-to-output arcs read 3 to 14 ps above it, because the chip derates the block's wires as cells (sample ports of the corners check, make handoff on the routed layout).
 The shift models keep the arcs of the functional ports, because the data pins of the scan flip-flops stay timed while scan_en is held at 1.
 
 Scan
@@ -326,7 +335,7 @@ In shift mode both clocks run at 25 MHz, scan_en and scan_mode are 1, the synchr
 Each chain runs from scan_in[k] on the north edge to scan_out[k] on the south edge, both on Metal4 at the same x.
 scan_chains.txt lists every chain from position 0, the flip-flop next to scan_in[k], to the last, which drives scan_out[k].
 
-.. list-table:: Scan chains, scan_chains.txt of the routed layout of commit 9373e05
+.. list-table:: Scan chains, scan_chains.txt of the routed layout
    :header-rows: 1
 
    * - chain
@@ -357,7 +366,7 @@ The memories have no BIST access from the ports, and their BIST pins are tied of
 Known weaknesses
 ----------------
 
-- bfe.spef does not match the sign-off command's extraction of the same layout (make handoff on the routed layout of commit 9373e05, against the sign-off command's typical SPEF of that DEF). Summed over all nets it holds 951.8 pF against 925.8 pF, and its resistors add up to 3.96 MOhm against 17.1 MOhm (echo_clk alone reads 0.173 pF and 280 Ohm against 0.152 pF and 720 Ohm). Sign-off sets the resistance of every cut layer before it extracts, and Via3 has none in the platform's technology LEF, but the whole difference has not been traced.
+- bfe.spef does not match the sign-off command's extraction of the same layout (make handoff on the routed layout, against the typical SPEF of the sign-off run that wrote runs/signoff.csv). Summed over every capacitance and resistance entry it holds 923.5 pF against 897.4 pF, and 3.96 MOhm against 17.29 MOhm. On the layout of commit 9373e05 echo_clk alone read 0.173 pF and 280 Ohm against 0.152 pF and 720 Ohm. Sign-off sets the resistance of every cut layer before it extracts, and Via3 has none in the platform's technology LEF, but the whole difference has not been traced.
 - The chip trial joins supplies only. No chip router has yet reached the signal pins through the openings in the obstructions, which abut each pin.
 - The grid builder places joints through an obstruction without a warning, so only the trial's own checks catch an abstract that closes a supply pin.
-- The insertion delays and the abstract's figures are those of the routed layout of commit 9373e05, and a new floorplan or strap pattern changes them.
+- The insertion delays and the abstract's figures belong to this layout, and a new floorplan or strap pattern changes them.

@@ -272,6 +272,8 @@ The macros' clock pins are sinks of the core_clk tree beside the flip-flops.
 A leaf drives at most 8 sinks, the fanout limit of the kit's Liberty, and the builder is given a skew bound of 0.1 ns and a sink transition of 0.2 ns, well inside the limits of 0.6 ns and 0.5 ns.
 A net that drives only tree buffers and clock gates is above the leaf level.
 It gets the grade's clock rule (0.40 um width and 0.42 um spacing) and is routed on Metal4 and Metal5 only, while the leaf nets use Metal2 to Metal5 at the default width.
+Where a trunk steps between Metal5 tracks beside a strap's rail via stack, the router can narrow the step to the default width to keep its spacing to the stack.
+The ECO stage finds such pieces away from the pins, closes each to routing on its layer and routes the net again until none is left (run record Clock trunk step beside a strap's via stack).
 The constraints are read again once the tree is built, with propagated clocks, so that the port budgets count from the real clock arrival, and timing is then repaired.
 
 The layout stages repair toward margins that cover the difference between their own timing and sign-off's.
@@ -280,9 +282,9 @@ Hold is repaired to 0.1 ns at the slow and fast corners, and to 0.15 ns at the m
 Sign-off read the seam table's inputs 0.11 ns below the layout stages' figure, with the macro clock 0.2 ns behind the registers' clock, and the echo input registers 0.12 ns below it, since their port budget counts from the clock of the east echo registers.
 Transition keeps a margin of 30 % and load one of 15 %, because sign-off scales the slow corner's capacitance by 1.12 and read a hold cell's input transition 25 % above the layout stages' figure.
 
-The routed trees have 426 nets above the leaf level.
-At the slow corner core_clk arrives at its registers and macro clock pins between 2.145 ns (a sin/cos table's clock pin) and 2.363 ns and echo_clk between 1.267 and 1.493 ns, with a worst clock transition of 0.306 and 0.349 ns, as the clock checks of ``make signoff`` at commit 9781457 read.
-The echo_clk figure covers both echo stages, the west and the east one, whose arrivals differ by at most that spread of 0.226 ns.
+The routed trees of the release layout (commit 619d55d) have 513 nets above the leaf level.
+At the slow corner core_clk arrives at its registers and macro clock pins between 1.788 ns and 1.969 ns and echo_clk between 1.253 and 1.396 ns, with a worst clock transition of 0.275 and 0.397 ns, as ``make clock-latency`` and ``make clock-slew`` read.
+The echo_clk figure covers both echo stages, the west and the east one, whose arrivals differ by at most that spread of 0.143 ns.
 
 Memories
 --------

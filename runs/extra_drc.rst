@@ -13,4 +13,10 @@ On the routed layout of commit 9373e05 (the layout of commit d23d9f0) the run to
             note: density was not checked
 
 The kit's SRAMs are black boxes to the decks, so no marker inside them was looked for, and the density rules were not run.
-The same run on the layout of commit fd8188d was started and had not finished when this record was written, so the extra rules have not been checked on that layout.
+On the routed layout of commit fd8188d, the layout that the routing reserve work ended with, the same run took 7,080 s and passed with no marker:
+
+::
+
+    PASS  drc          3 of 3 items passed, 7080 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked

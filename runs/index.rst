@@ -108,3 +108,39 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      - 0
      - 0
      - 1.578
+   * - :doc:`routing_reserve`
+     - fd8188d
+     - whole sign-off run, global route at the planned reserve
+     - +0.138 (func, slow)
+     - 0
+     - +0.340 / +0.051 (func)
+     - 0 at 0.30, 0.30, 0.15, 0.15
+     - 0
+     - 1.586
+   * - :doc:`extra_drc`
+     - 9373e05, fd8188d
+     - DRC with the kit's extra rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - :doc:`clock_trunk`
+     - 619d55d
+     - ECO stage with the clock trunk reroute
+     - +0.117 (layout stages)
+     - 0
+     - +0.286 / +0.100 (layout stages)
+     - 0
+     - 0
+     - -
+   * - :doc:`release`
+     - 619d55d layout
+     - whole sign-off run and make signoff, release 1.0
+     - +0.138 (func, slow)
+     - 0
+     - +0.340 / +0.051 (func)
+     - 0
+     - 0
+     - 1.586

@@ -74,7 +74,7 @@ Each trial below was a flow run through the clock trees in a folder of its own, 
      - 0 (1 at a reserve 0.05 higher on every layer)
    * - Q (kept)
      - O, and the setup margin of 0.2 ns
-     - 0
+     - 0 (not run at a higher reserve)
    * - R
      - Q, with the strap offset measured to the strap's centre line
      - 0 (also 0 at a reserve 0.05 higher on every layer)
