@@ -153,7 +153,7 @@ Closure review
      - The kit's extra DRC rules never ran on the layout, and the requirements allow no waiver on IHP.
      - medium
      - A second sign-off configuration runs the decks with the extra rules on a copy of the layout.
-     - run record Extra DRC rules (the layouts of commits 9373e05 and fd8188d)
+     - run record Extra DRC rules (the layouts of commits 9373e05 and fd8188d, and the release layout)
    * - 23
      - A stuck memory enable, a read enable stuck at 1 and an inverted gated clock change nothing at the ports, and bit 3 of the decoder's beat counter is never read, so four mutants survive the bench.
      - low

@@ -139,13 +139,13 @@ Along the west and east edges the grid builder adds short straps that join the r
 The chip must join them from TopMetal2 straps that cross them, and the block's static IR drop is counted from those crossings.
 The block's figure assumes chip straps of 10 um that run east-west, VDD and VSS in turn every 50.4 um, so each net every 100.8 um, with the first VDD strap at 50.4 um and the first VSS strap at 100.8 um above the block's south edge, each joined to every block strap of its net that it crosses.
 At that pitch a strap of each net crosses every piece of the edge straps.
-A feed point is the centre of the part that a chip strap and a block strap share, where the grid builder puts its joint, and the straps that run past the north end of a block strap share only part of their width with it.
+A feed point is the centre of the part that a chip strap and a block strap share, where the grid builder puts its joint, and where a chip strap runs over the end of a block strap that part is narrower than the chip strap.
 That gives 430 feed points on VDD and 429 on VSS, which signoff/power_sources.toml lists (written by ``make power-sources`` from the routed DEF).
 A chip grid with a wider pitch feeds the block at fewer points, can leave an edge piece unjoined, and must be analysed again.
 
 ``make chip-trial`` tries exactly that on the abstract alone.
 It reads the technology LEF and bfe.lef, places bfe once at the origin of a die 20 um wider and taller than the block, lays 10 um TopMetal2 straps of both nets at the pitch and offsets above with the grid builder, and joins them to the block's pins with nothing but the builder's connect rule between TopMetal1 and TopMetal2.
-The pitch and offsets are read from the arguments of the feed point script in the Makefile, and the strap width and margin are the trial's own.
+The pitch, width and offsets are read from the arguments of the feed point script in the Makefile, and the margin is the trial's own.
 The trial fails on a strap off its place, on a block supply pin without a joint, on a joint that lies on no pin of its net or comes within a layer's spacing of an obstruction or of the other net, and on joints that do not pair one to one with the feed points.
 Its fault target (``make chip-trial-fault``) runs it on the abstract with the first VDD pin shape closed again.
 

@@ -52,7 +52,7 @@ if {[[$tech findLayer $chip_layer] getRoutingLevel] != [[$tech findLayer $strap_
   error "$chip_layer does not lie right above $strap_layer"
 }
 
-# chip straps, in the terms of the feed point script: --pitch P --first NET Y ...
+# chip straps, in the terms of the feed point script: --pitch P --width W --first NET Y ...
 set pitch ""
 set chip_width ""
 set firsts {}

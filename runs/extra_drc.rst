@@ -2,7 +2,7 @@ Extra DRC rules
 ===============
 
 The kit's DRC decks ran with their extra rules, which the main sign-off configuration leaves out at this size, through the configuration signoff/bfe_extra_rules.toml on a copy of the layout:
-``signoff run signoff/bfe_extra_rules.toml --only drc -D layout=COPY --out build/signoff/drc_extra_... -j 4``.
+``signoff run signoff/bfe_extra_rules.toml --only drc -D layout=COPY --out build/signoff/drc_extra_... -j 4``, with 3 jobs on the release layout.
 
 On the routed layout of commit 9373e05 (the layout of commit d23d9f0) the run took 5,992 s and passed with no marker:
 
@@ -20,3 +20,14 @@ On the routed layout of commit fd8188d, the layout that the routing reserve work
     PASS  drc          3 of 3 items passed, 7080 s
             note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
             note: density was not checked
+
+On the release layout (run record Release 1.0), the flow's layout of commit 619d55d, it took 7,484 s and passed with no marker:
+
+::
+
+    PASS  drc          3 of 3 items passed, 7484 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The decks do not look inside the kit's macros, so a marker there could not have been reported.
+The normal sign-off runs leave the extra rules out, and they last ran on the release layout.

@@ -118,7 +118,7 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      - 0
      - 1.586
    * - :doc:`extra_drc`
-     - 9373e05, fd8188d
+     - 9373e05, fd8188d, 7233fb6
      - DRC with the kit's extra rules
      -
      -
@@ -136,7 +136,7 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      - 0
      - -
    * - :doc:`release`
-     - 619d55d layout
+     - 7233fb6
      - whole sign-off run and make signoff, release 1.0
      - +0.138 (func, slow)
      - 0

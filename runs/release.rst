@@ -43,3 +43,43 @@ No offset at that pitch crosses every piece of both nets while clearing their en
     PASS chip_trial pins: 72 supply pin shapes on TopMetal1 (VDD 33, VSS 39), 0 without a joint
     PASS chip_trial joints: 859 from TopMetal2 to TopMetal1, 0 faults
     PASS chip_trial feed points: VDD 430 joints, 430 feed points, 430 paired; VSS 429 joints, 429 feed points, 429 paired in power_sources.toml
+
+Release runs at commit 7233fb6
+------------------------------
+
+Release 1.0 is commit 7233fb6.
+``make signoff SIGNOFF_ARGS=--release`` ran in a fresh clone of that commit with an empty build folder, 4 threads for the flow and 8 jobs for the sign-off command, in 48 minutes 46 seconds.
+It rebuilt the block from the RTL to the GDS, ran every own check on the routed block, built the hand-off views and ran ``signoff run signoff/bfe.toml -j 8 --release``, which compared the figures with runs/signoff.csv.
+Every step passed:
+
+::
+
+    signoff: make signoff-run
+    signoff run signoff/bfe.toml -j 8 --release
+    PASS  drc          3 of 3 items passed, 1975 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  lvs          13 of 13 items passed, 1991 s
+    PASS  rtl          7 of 7 items passed, 2074 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: 14 passed, 0 listed in signoff/pending, 0 failed
+
+The steps were ``final``, ``floorplan-check``, ``route-check``, ``power-sources-check``, ``clock-slew``, ``clock-latency``, ``clock-layers``, ``reset-x-netlist``, ``scan-shift`` and ``echo-latency-netlist`` on the routed netlist, ``handoff``, ``beat-count-equivalence`` with its fault target, and the sign-off run.
+``make handoff`` wrote the 16 views with their checksums into the MANIFEST, after its LEF, Liberty, corners and SDC checks and the chip trial had passed.
+The final DEF is byte-identical to the one that the figures of this record and of the README come from, and the GDS is identical apart from the dates in its library and structure headers.
+
+The release run leaves out the kit's extra DRC rules at this size.
+They ran on a copy of the release layout through signoff/bfe_extra_rules.toml and passed with no marker in 7,484 s (run record Extra DRC rules).
+
+CI (``bash .ci/run``) ran in another fresh clone of commit 7233fb6 with an empty HOME, beside the two runs above, and passed all 42 steps in 29 minutes 25 seconds:
+
+::
+
+    ci: 42 passed, 0 listed in signoff/pending, 0 failed
+    real	29m24.932s
+
+Not run for the release: the kit's density rules, any check inside the SRAM macros, which both decks take as black boxes, and a capture test of the scan chains.
