@@ -83,3 +83,9 @@ CI (``bash .ci/run``) ran in another fresh clone of commit 7233fb6 with an empty
     real	29m24.932s
 
 Not run for the release: the kit's density rules, any check inside the SRAM macros, which both decks take as black boxes, and a capture test of the scan chains.
+
+Repeat at commit 837f2a0
+------------------------
+
+Commit 837f2a0 adds these records and a comment to commit 7233fb6.
+In fresh clones of it, ``make signoff SIGNOFF_ARGS=--release`` passed again in 48 minutes 26 seconds, with the same last lines, and CI passed all 42 steps in 27 minutes 1 second.
