@@ -301,8 +301,10 @@ That line also discards any held tail and is output unblended.
      - the load pass fills the line with zeros up to N samples; the line is flagged short, and not dropped
    * - data packet longer than L samples
      - beats after the first L/4 are discarded up to s_axis_tlast
-   * - seam packet whose s_axis_tlast is not on beat 32
+   * - seam packet whose s_axis_tlast is on beat 1 to 31 (2 to 32 beats) or after beat 32 (34 beats or more), the header being beat 0
      - the packet is discarded up to s_axis_tlast and sets the dropped mark; the weights already written are invalid, and the blender uses the default ramp until a complete seam packet is written
+   * - seam packet of the header alone
+     - not malformed: the seam table is made invalid and the dropped mark is not set (see Seam packets)
    * - line marked first while a tail is held
      - the tail is discarded; seam break flag
    * - line not marked first and no tail held
@@ -315,9 +317,13 @@ A seam packet is written into the seam table, 64 words of four weights.
 Seam sample i (0 to M'-1) of the head is blended with weight i.
 A seam packet that arrives while a line is between its start and the end of its head blend is held, with s_axis_tready at 0, until the head blend has ended, so it applies from the next blend on.
 While no line is in that window, it is written at once, two table words a beat, so it is taken at one beat every two cycles.
-Taking a seam packet's header makes the seam table invalid, so a packet of the header alone also returns the blender to the default ramp and sets the dropped mark.
+Taking a seam packet's header makes the seam table invalid.
 The header itself waits while a line is in that window.
-Until a complete seam packet has been written after a core reset, and after a seam packet of the wrong length, the blender uses the default ramp w_i = max(0, 65535 - i * s), where s is the ramp step of the line that left the tail.
+A seam packet of exactly one beat, the header with s_axis_tlast, returns the blender to the default ramp and does not set the dropped mark.
+The next line whose data packet follows it is therefore blended as if the packet had not come, but with the default ramp of the line that left the tail, unless a complete seam packet is written before that line starts.
+The rules of Output and Malformed input for a line marked first, a line with no held tail and a dropped mark set by other input still apply.
+Release 1.0 took such a packet as malformed and set the dropped mark, so the next line discarded its held tail and was output unblended.
+Until a complete seam packet has been written after a core reset, after a seam packet of the header alone and after a seam packet of the wrong length, the blender uses the default ramp w_i = max(0, 65535 - i * s), where s is the ramp step of the line that left the tail.
 
 Blending
 --------
@@ -364,6 +370,8 @@ Echo words captured from the first edge after echo_rst_n falls up to the second 
 An echo reset does not affect the core streams, and a core reset does not affect the echo bus.
 A core reset also discards a waiting line configuration and clears the dropped mark.
 After a core reset the decoder expects a header, so the rest of a packet cut by the reset is discarded up to s_axis_tlast and flagged.
+The exception is a rest that reads as a whole packet (a seam packet of the header alone, a line configuration or a seam packet), which is taken as one, because the decoder cannot tell where the packet was cut.
+A source can avoid this by driving s_axis_tuser to 0 after the first beat of each packet.
 The receiver sees the next line start with the sol bit, which lets it discard a line cut short by a core reset.
 
 Resource conflicts
