@@ -85,10 +85,15 @@ $(GRADE_SDC) $(CLOCK_NDR) &: $(GRADE_DIR)/inputs.sha256
 # synthesis
 SDC := constraints/bfe.sdc
 SDC_MODE := flow
+# the ECO's netlist is compared with the patched copy of the RTL, and synthesis of that copy is the reference
+ifeq ($(EQ_SOURCE),eco)
+RTL_LIST ?= build/eco/src/rtl/files.f
+SYNTH_DIR ?= build/eco/synth
+endif
 RTL_LIST ?= rtl/files.f
 RTL_SOURCES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
 # the planned four lanes build in build/synth, the alternative beside it
-SYNTH_DIR := build/synth$(if $(filter-out 4,$(LANES)),/lanes$(LANES))
+SYNTH_DIR ?= build/synth$(if $(filter-out 4,$(LANES)),/lanes$(LANES))
 SYNTH_NETLIST := $(SYNTH_DIR)/bfe.v
 SYNTH_DONE := $(SYNTH_NETLIST)
 SYNTH_COUNTS := $(SYNTH_DIR)/counts.txt
@@ -112,6 +117,29 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 POWER_SOURCES := signoff/power_sources.toml
 POWER_SOURCES_ARGS := --pitch 100.8 --width 10.0 --first VDD 50.4 --first VSS 100.8
 
+# release 1.1 is the routed database of release 1.0 with the functional ECO of eco/, which patches a copy of
+# the sources in build/eco/src. RELEASE=1.0 builds, checks, signs off and hands off release 1.0 as it was.
+RELEASE ?= 1.1
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ifeq ($(RELEASE),1.0)
+RELEASE_DIR := build/flow
+RELEASE_LOG := $(RELEASE_DIR)/logs/10_eco.log
+SIGNOFF_CONFIG := signoff/bfe.toml
+else ifeq ($(RELEASE),1.1)
+RELEASE_DIR := $(ECO_FLOW_DIR)
+RELEASE_LOG := $(RELEASE_DIR)/logs/11_function_eco.log
+SIGNOFF_CONFIG := signoff/bfe_eco.toml
+else
+$(error RELEASE must be 1.0 or 1.1)
+endif
+RELEASE_DB := $(RELEASE_DIR)/final.odb
+RELEASE_DEF := $(RELEASE_DIR)/final.def
+RELEASE_GDS := $(RELEASE_DIR)/final.gds
+RELEASE_NETLIST := $(RELEASE_DIR)/final.v
+
 # fragments of the model, the tests and the layout
 -include model/cases.mk
 -include tests/addressing/addressing.mk
@@ -121,6 +149,7 @@ OPENROAD := openroad
 -include flow/handoff.mk
 -include tests/checks/checks.mk
 -include tests/mutants/mutants.mk
+-include eco/eco.mk
 
 # equivalence of a netlist with the RTL
 EQ_SOURCE ?= synth
@@ -131,6 +160,8 @@ ifeq ($(EQ_SOURCE),layout)
 EQ_NETLIST = $(LAYOUT_NETLIST)
 else ifeq ($(EQ_SOURCE),final)
 EQ_NETLIST = $(FINAL_NETLIST)
+else ifeq ($(EQ_SOURCE),eco)
+EQ_NETLIST = $(ECO_FLOW_DIR)/final.v
 else
 EQ_NETLIST = $(SYNTH_NETLIST)
 endif
@@ -147,19 +178,17 @@ build/eq/$(EQ_NAME).proved: build/eq/$(EQ_NAME).sha256 $(EQ_NETLIST)
 	$(run_equivalence)
 	cp $< $@
 
-# sign-off runs
-SIGNOFF_CONFIG := signoff/bfe.toml
-
+# sign-off runs, of the configuration that RELEASE selects
 SIGNOFF_THREADS := 8
 
 .PHONY: bench function early signoff signoff-run
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+bench: $(if $(filter 1.1,$(RELEASE)),eco-source)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench-$(RELEASE)
 
 # the bench with its coverage and mutants. Its simulations are independent, so they take the sign-off run's
 # jobs rather than the layout's pinned thread count.
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
+function: $(if $(filter 1.1,$(RELEASE)),eco-source)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function-$(RELEASE)
 
 early: $(PLACED_DEF)
 	$(if $(PLACED_DEF),,$(error PLACED_DEF is not defined by the layout fragment))
@@ -167,26 +196,26 @@ early: $(PLACED_DEF)
 
 # the whole sign-off run, about 40 minutes at this size
 # SIGNOFF_ARGS=--release holds the run to the release bars
-signoff-run: final
+signoff-run: release
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 
 # feed points from the routed grid
 .PHONY: power-sources power-sources-check power-sources-check-fault
-power-sources: $(FINAL_DEF)
-	python3 scripts/power_sources.py --def $(FINAL_DEF) $(POWER_SOURCES_ARGS) --out $(POWER_SOURCES)
+power-sources: $(RELEASE_DEF)
+	python3 scripts/power_sources.py --def $(RELEASE_DEF) $(POWER_SOURCES_ARGS) --out $(POWER_SOURCES)
 
 # the committed feed points must follow the routed grid
-power-sources-check: $(FINAL_DEF)
+power-sources-check: $(RELEASE_DEF)
 	@mkdir -p build/power
-	python3 scripts/power_sources.py --def $(FINAL_DEF) $(POWER_SOURCES_ARGS) --out build/power/power_sources.toml
+	python3 scripts/power_sources.py --def $(RELEASE_DEF) $(POWER_SOURCES_ARGS) --out build/power/power_sources.toml
 	@diff -q $(POWER_SOURCES) build/power/power_sources.toml > /dev/null \
 	    || { echo "power-sources-check: $(POWER_SOURCES) differs from the routed grid (make power-sources)"; exit 1; }
 	@echo "power-sources-check: $(POWER_SOURCES) matches the routed grid"
 
 # the same check against a copy of the feed points with the first one moved to x = 1 um. This target fails when the
 # check reports the difference, and passes otherwise, so that ci can invert it.
-power-sources-check-fault: $(FINAL_DEF)
+power-sources-check-fault: $(RELEASE_DEF)
 	@mkdir -p build/power/fault
 	sed -E '0,/"TopMetal1", [0-9.]+, /s//"TopMetal1", 1.000, /' $(POWER_SOURCES) > build/power/fault/power_sources.toml
 	@status=0; $(MAKE) --no-print-directory power-sources-check POWER_SOURCES=build/power/fault/power_sources.toml \
@@ -201,17 +230,21 @@ cases-check: cases
 	git diff --exit-code -- tests/cases
 	test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)"
 
-CI_STEPS := cases-check test-addressing !test-addressing-fault function bench-internal !memory-enable-fault \
-    !gated-clock-fault reset-x !reset-x-fault synth equivalence place \
+# The layout steps build release 1.0 and then the ECO of release 1.1 on it. The bench, coverage and mutants run on
+# the patched sources, and the released bench alone on the sources in place.
+CI_STEPS := cases-check eco-cases-check test-addressing !test-addressing-fault bench:RELEASE=1.0 function \
+    bench-internal !memory-enable-fault !gated-clock-fault reset-x !reset-x-fault synth equivalence place \
     equivalence:EQ_SOURCE=layout early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
     scan-shift !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault \
-    final route-check !route-check-fault power-sources-check !power-sources-check-fault equivalence:EQ_SOURCE=final \
+    final route-check:RELEASE=1.0 release route-check !route-check-fault power-sources-check !power-sources-check-fault \
+    equivalence:EQ_SOURCE=eco \
     clock-slew !clock-slew-fault clock-latency !clock-latency-fault clock-layers !clock-layers-fault \
     handoff !handoff-liberty-check-fault !handoff-corners-check-fault !handoff-lef-check-fault !handoff-lef-obstruction-fault !chip-trial-fault \
     !handoff-sdc-check-fault
 
-# from a clean checkout to GDS, the whole sign-off run and the project's own checks on the routed block
-SIGNOFF_STEPS := final floorplan-check route-check power-sources-check clock-slew clock-latency clock-layers \
+# from a clean checkout to GDS, the whole sign-off run and the project's own checks on the routed block of the
+# release that RELEASE selects
+SIGNOFF_STEPS := $(if $(filter 1.1,$(RELEASE)),eco-cases-check) release floorplan-check route-check power-sources-check clock-slew clock-latency clock-layers \
     reset-x-netlist:NETLIST_STAGE=final scan-shift:NETLIST_STAGE=final echo-latency-netlist:NETLIST_STAGE=final \
     handoff beat-count-equivalence !beat-count-equivalence-fault signoff-run
 

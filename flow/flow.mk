@@ -153,6 +153,10 @@ gds: $(FINAL_GDS)
 
 final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
 
+# the routed views of the release that RELEASE selects
+.PHONY: release
+release: $(RELEASE_DEF) $(RELEASE_GDS) $(RELEASE_NETLIST)
+
 # clock trees with their trunk rule, then timing repair
 $(FLOW_DIR)/7_cts.sha256: FORCE $(FLOW_DIR)/6_place_detail.odb $(GRADE_DONE)
 	$(call content_stamp,flow/cts.tcl $(FLOW_COMMON) $(CLOCK_NDR) $(FLOW_DIR)/6_place_detail.odb,$(FLOW_WORDS))
@@ -211,17 +215,17 @@ $(ROUTED_PICTURE): $(FLOW_DIR)/routed_picture.sha256
 
 # router markers, antennas, wiring and slack of the routed design
 .PHONY: route-check route-check-fault
-route-check: $(FINAL_DEF)
-	bash scripts/route_check.sh $(FLOW_DIR)/logs/10_eco.log $(FLOW_DIR)/reports/final.rpt
+route-check: $(RELEASE_DEF)
+	bash scripts/route_check.sh $(RELEASE_LOG) $(RELEASE_DIR)/reports/final.rpt
 
 # the same check on a copy of the log with three router markers. This target fails when the check
 # reports that miss, and passes otherwise, so that ci can invert it.
-route-check-fault: $(FINAL_DEF)
-	@mkdir -p $(FLOW_DIR)/fault
-	sed -E 's/^router violations after fill: .*/router violations after fill: 3/' $(FLOW_DIR)/logs/10_eco.log \
-	    > $(FLOW_DIR)/fault/10_eco.log
-	@status=0; bash scripts/route_check.sh $(FLOW_DIR)/fault/10_eco.log $(FLOW_DIR)/reports/final.rpt \
-	    > $(FLOW_DIR)/fault/route_check.txt || status=$$?; cat $(FLOW_DIR)/fault/route_check.txt; \
-	    if (( status != 0 )) && grep -q '^MISS router violations after fill: 3' $(FLOW_DIR)/fault/route_check.txt; then \
+route-check-fault: $(RELEASE_DEF)
+	@mkdir -p $(RELEASE_DIR)/fault
+	sed -E 's/^router violations after fill: .*/router violations after fill: 3/' $(RELEASE_LOG) \
+	    > $(RELEASE_DIR)/fault/route.log
+	@status=0; bash scripts/route_check.sh $(RELEASE_DIR)/fault/route.log $(RELEASE_DIR)/reports/final.rpt \
+	    > $(RELEASE_DIR)/fault/route_check.txt || status=$$?; cat $(RELEASE_DIR)/fault/route_check.txt; \
+	    if (( status != 0 )) && grep -q '^MISS router violations after fill: 3' $(RELEASE_DIR)/fault/route_check.txt; then \
 	        echo "route-check-fault: the check failed on the router markers, as it must"; exit 1; fi; \
 	    echo "route-check-fault: the check did not report the router markers"

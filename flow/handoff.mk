@@ -1,13 +1,13 @@
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := build/handoff/$(RELEASE)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SHIFT_CORNERS := slow fast
 HANDOFF_MODES := func shift
-ROUTED_DB := $(FLOW_DIR)/final.odb
+ROUTED_DB := $(RELEASE_DB)
 HANDOFF_PIN_ORDER := $(FLOW_DIR)/pin_order.txt
 HANDOFF_SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
-CHIP_TRIAL_DIR := build/chip_trial
+CHIP_TRIAL_DIR := build/chip_trial/$(RELEASE)
 EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 HANDOFF_LIBS_slow := $(LIBS_SLOW)
 HANDOFF_LIBS_typ := $(LIB_TYP) $(MACRO_LIBS_TYP)
@@ -41,7 +41,7 @@ HANDOFF_ENV = env ROUTED_DB=$(ROUTED_DB) EXTRACTION_RULES=$(EXTRACTION_RULES) HA
     $(foreach mode,$(HANDOFF_MODES),HANDOFF_SDC_$(mode)=$(HANDOFF_DIR)/bfe_$(mode).sdc) \
     SDC=$(SDC) VIEW_SDC=$(HANDOFF_VIEW_SDC) GRADE_SDC=$(GRADE_SDC) \
     LIBS_SLOW="$(HANDOFF_LIBS_slow)" LIBS_TYP="$(HANDOFF_LIBS_typ)" LIBS_FAST="$(HANDOFF_LIBS_fast)" \
-    TECH_LEF=$(TECH_LEF) FINAL_DEF=$(FINAL_DEF) FLOW_SETTINGS=$(FLOW_SETTINGS) HANDOFF_PIN_ORDER=$(HANDOFF_PIN_ORDER)
+    TECH_LEF=$(TECH_LEF) FINAL_DEF=$(RELEASE_DEF) FLOW_SETTINGS=$(FLOW_SETTINGS) HANDOFF_PIN_ORDER=$(HANDOFF_PIN_ORDER)
 
 # $(call run_view,script,log name)
 define run_view
@@ -93,11 +93,11 @@ $(HANDOFF_DIR)/bfe_%.sdc: flow/write_sdc.tcl $(SDC) $(GRADE_SDC) /opt/signoff/sd
 	$(call run_view,write_sdc,HANDOFF_MODE=$* HANDOFF_SDC=$@,write_sdc_$*)
 
 # layout, netlist and the flow's own files
-$(HANDOFF_DIR)/bfe.gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/bfe.gds: $(RELEASE_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/bfe.v: $(FINAL_NETLIST)
+$(HANDOFF_DIR)/bfe.v: $(RELEASE_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -157,7 +157,7 @@ $(HANDOFF_CHECKS)/corners_shift.pass: flow/check_views.tcl flow/port_figures.tcl
     $(HANDOFF_LIB_VIEWS_shift:%=$(HANDOFF_WORK)/flat_%.txt)
 	$(call corners_check,shift,$(HANDOFF_CHECKS)/corners_shift.rpt)
 
-$(HANDOFF_CHECKS)/lef.pass: flow/check_views.tcl $(HANDOFF_DIR)/bfe.lef $(FINAL_DEF) $(TECH_LEF) $(FLOW_SETTINGS) \
+$(HANDOFF_CHECKS)/lef.pass: flow/check_views.tcl $(HANDOFF_DIR)/bfe.lef $(RELEASE_DEF) $(TECH_LEF) $(FLOW_SETTINGS) \
     $(HANDOFF_PIN_ORDER)
 	$(call run_view_check,lef,$(HANDOFF_CHECKS)/lef.rpt)
 	@touch $@
@@ -203,7 +203,7 @@ handoff-corners-check-fault: $(HANDOFF_DIR)/bfe.v $(GRADE_SDC) $(HANDOFF_DIR)/bf
 	    $(call judge_fault,$@,$(HANDOFF_FAULT)/corners.rpt,^MISS corners: clock-to-output,the slow view as the fast one)
 
 # the abstract with s_axis_tvalid moved from Metal2 to Metal3
-handoff-lef-check-fault: $(HANDOFF_DIR)/bfe.lef $(FINAL_DEF) $(HANDOFF_PIN_ORDER)
+handoff-lef-check-fault: $(HANDOFF_DIR)/bfe.lef $(RELEASE_DEF) $(HANDOFF_PIN_ORDER)
 	@mkdir -p $(HANDOFF_FAULT)
 	sed -e '/^  PIN s_axis_tvalid$$/,/^  END s_axis_tvalid$$/s/^      LAYER Metal2 ;$$/      LAYER Metal3 ;/' \
 	    $(HANDOFF_DIR)/bfe.lef > $(HANDOFF_FAULT)/bfe.lef
@@ -222,7 +222,7 @@ $(HANDOFF_CLOSED_LEF): $(HANDOFF_DIR)/bfe.lef
 	    { print } $$0 == "  OBS" { print "    LAYER " layer " ;"; print shape }' $< $< > $@
 	@if cmp -s $< $@; then echo "$@: no obstruction added"; rm -f $@; exit 1; fi
 
-handoff-lef-obstruction-fault: $(HANDOFF_CLOSED_LEF) $(FINAL_DEF) $(HANDOFF_PIN_ORDER)
+handoff-lef-obstruction-fault: $(HANDOFF_CLOSED_LEF) $(RELEASE_DEF) $(HANDOFF_PIN_ORDER)
 	@status=0; $(HANDOFF_ENV) VIEW_CHECK=lef HANDOFF_LEF=$(HANDOFF_CLOSED_LEF) $(PNR) flow/check_views.tcl \
 	    > $(HANDOFF_FAULT)/lef_closed_pin.rpt 2>&1 || status=$$?; \
 	    $(call judge_fault,$@,$(HANDOFF_FAULT)/lef_closed_pin.rpt,^MISS lef obstructions over pins: .* 1 pins \(VDD\),the closed supply pin)
@@ -263,15 +263,22 @@ chip-trial-fault: $(HANDOFF_CLOSED_LEF) $(TECH_LEF) $(FLOW_SETTINGS) $(CHIP_POWE
 	    $(call judge_fault,$@,$(CHIP_TRIAL_DIR)/fault/chip_trial.rpt,^MISS chip_trial (joints: .*touches an obstruction|pins: .*without a joint: ),the closed supply pin)
 
 # what each file is and the command that made it
+ifeq ($(RELEASE),1.0)
+HANDOFF_RELEASE_NOTE := the database of the flow as signed off at release 1.0
+HANDOFF_FINAL_STAGE := flow/eco.tcl
+else
+HANDOFF_RELEASE_NOTE := the database of release 1.0 with the metal-only change of release 1.1 (eco/, flow/function_eco.tcl)
+HANDOFF_FINAL_STAGE := flow/function_eco.tcl
+endif
 manifest_lib = $(PNR) flow/timing_model.tcl (write_timing_model, the $(call view_corner,$(1)) corner alone, mode \
     $(call view_mode,$(1)), $(HANDOFF_VIEW_SDC))
 manifest_sdc = $(PNR) flow/write_sdc.tcl (write_sdc, mode $(1) of $(SDC), corners $(HANDOFF_CORNERS))
 
 $(HANDOFF_DIR)/MANIFEST: flow/handoff.mk $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_PASSES)
-	@{ printf '%s\n\n' "bfe, routed, for chip integration"; \
+	@{ printf '%s\n%s\n\n' "bfe release $(RELEASE), routed, for chip integration" "$(HANDOFF_RELEASE_NOTE)"; \
 	   printf '%-19s %s\n' \
-	    bfe.gds "$(FINAL_GDS), from make gds: $(GDS_PYTHON) flow/gds.py" \
-	    bfe.v "$(FINAL_NETLIST) without fill cells, from make route: $(PNR) flow/route.tcl" \
+	    bfe.gds "$(RELEASE_GDS), from make release: $(GDS_PYTHON) flow/gds.py" \
+	    bfe.v "$(RELEASE_NETLIST) without fill cells, from make release: $(PNR) $(HANDOFF_FINAL_STAGE)" \
 	    bfe.lef "$(PNR) flow/abstract.tcl (write_abstract_lef -bloat_occupied_layers, obstructions redrawn to free every pin)" \
 	    $(foreach view,$(HANDOFF_LIB_VIEWS),bfe_$(view).lib "$(call manifest_lib,$(view))") \
 	    bfe.spef "$(PNR) flow/extract.tcl (extract_parasitics with $(notdir $(EXTRACTION_RULES)), whose one model serves all corners)" \

@@ -1,4 +1,5 @@
 include = ["signoff/bfe.limits.toml", "signoff/power_sources.toml", "signoff/bfe_design.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/bfe.v"

@@ -1,4 +1,3 @@
-design = "design.json"
 # the gate-level runs and the decks of a 2.6 x 1.6 mm block outlast the default time-outs
 patience = 3
 

@@ -1,5 +1,6 @@
 include = ["signoff/bfe.limits.toml", "signoff/power_sources.toml", "signoff/bfe_design.toml"]
 name = "bfe"
+design = "design.json"
 
 # a copy of the layout may stand in, so that the flow can go on during the hour that the decks take
 [vars]

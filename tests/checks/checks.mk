@@ -3,8 +3,8 @@ CHECKS_DIR := tests/checks
 # the netlist under test: the placed one in ci, the routed one with NETLIST_STAGE=final
 NETLIST_STAGE ?= layout
 ifeq ($(NETLIST_STAGE),final)
-CHECK_NETLIST = $(FINAL_NETLIST)
-CHECKS_BUILD := build/checks/final
+CHECK_NETLIST = $(RELEASE_NETLIST)
+CHECKS_BUILD := build/checks/final-$(RELEASE)
 else ifeq ($(NETLIST_STAGE),layout)
 CHECK_NETLIST = $(LAYOUT_NETLIST)
 CHECKS_BUILD := build/checks
