@@ -85,7 +85,9 @@ $(GRADE_SDC) $(CLOCK_NDR) &: $(GRADE_DIR)/inputs.sha256
 # synthesis
 SDC := constraints/bfe.sdc
 SDC_MODE := flow
-# the ECO's netlist is compared with the patched copy of the RTL, and synthesis of that copy is the reference
+# The ECO's netlist is compared with the patched copy of the RTL, whose synthesis gives the proof's hints. That
+# synthesis must not reach the layout stages, so with EQ_SOURCE=eco this make call builds none of them, and the
+# ECO's netlist is made first by a make call of its own.
 ifeq ($(EQ_SOURCE),eco)
 RTL_LIST ?= build/eco/src/rtl/files.f
 SYNTH_DIR ?= build/eco/synth
@@ -169,11 +171,22 @@ endif
 .PHONY: equivalence
 equivalence: build/eq/$(EQ_NAME).proved
 
-build/eq/$(EQ_NAME).sha256: FORCE $(EQ_NETLIST)
+ifeq ($(EQ_SOURCE),eco)
+EQ_NETLIST_RULE :=
+build/eq/$(EQ_NAME).sha256: | eco-netlist-first
+
+.PHONY: eco-netlist-first
+eco-netlist-first:
+	@$(MAKE) --no-print-directory release RELEASE=1.1 EQ_SOURCE=synth
+else
+EQ_NETLIST_RULE = $(EQ_NETLIST)
+endif
+
+build/eq/$(EQ_NAME).sha256: FORCE $(EQ_NETLIST_RULE)
 	$(call content_stamp,$(EQ_NETLIST) $(RTL_LIST) $(RTL_SOURCES) $(EQ_SCRIPT) $(EQ_TEMPLATE) $(LIBS_SLOW) \
 	    $(SYNTH_DIR)/stages/ladder.txt tools/tools.mk,$(LANES) $(EQ_VERSION) $(SYNTH_VERSION))
 
-build/eq/$(EQ_NAME).proved: build/eq/$(EQ_NAME).sha256 $(EQ_NETLIST)
+build/eq/$(EQ_NAME).proved: build/eq/$(EQ_NAME).sha256 $(EQ_NETLIST_RULE)
 	$(if $(EQ_NETLIST),,$(error no netlist for EQ_SOURCE=$(EQ_SOURCE)))
 	$(run_equivalence)
 	cp $< $@
@@ -234,10 +247,10 @@ cases-check: cases
 # the patched sources, and the released bench alone on the sources in place.
 CI_STEPS := cases-check eco-cases-check test-addressing !test-addressing-fault bench:RELEASE=1.0 function \
     bench-internal !memory-enable-fault !gated-clock-fault reset-x !reset-x-fault synth equivalence place \
-    equivalence:EQ_SOURCE=layout early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
+    equivalence:EQ_SOURCE=layout early:RELEASE=1.0 floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
     scan-shift !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault \
     final route-check:RELEASE=1.0 release route-check !route-check-fault power-sources-check !power-sources-check-fault \
-    equivalence:EQ_SOURCE=eco \
+    equivalence:EQ_SOURCE=eco !eco-plan-fault \
     clock-slew !clock-slew-fault clock-latency !clock-latency-fault clock-layers !clock-layers-fault \
     handoff !handoff-liberty-check-fault !handoff-corners-check-fault !handoff-lef-check-fault !handoff-lef-obstruction-fault !chip-trial-fault \
     !handoff-sdc-check-fault

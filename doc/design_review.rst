@@ -164,3 +164,45 @@ Closure review
      - low
      - The ECO stage closes each narrow trunk piece away from the pins to routing and routes its net again, until none is left.
      - run record Clock trunk step beside a strap's via stack; ``make clock-layers``
+
+Release 1.1 review
+------------------
+
+The change of release 1.1 (a seam packet of the header alone no longer sets the dropped mark) was reviewed against the specification and the RTL patch by reading and by simulation of the patched RTL.
+The patched RTL did what the new text asks in every case worked through: the packet held in the head-blend window, taken around a line start, next to a line configuration, around a core reset, before the first complete seam packet, and followed by a line marked first.
+The findings below are in the model, the cases and the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - Line 0 marked first, a complete seam packet, line 1, a seam packet of the header alone, line 2. The released model expects line 2 dropped and unblended (m_axis_tuser 0x3082), while the patched RTL blends it (0x0482), so the bench fails on the patched RTL.
+     - medium
+     - The patch in eco/ changes the model with the RTL and regenerates the cases from it.
+     - ``make eco-cases-check``; bench on the patched copy
+   * - 26
+     - No released case holds a seam packet of the header alone, so the bench passes with and without the change, also on a netlist without the ECO's edit.
+     - medium
+     - The patch adds directed sequences with such packets to the case ``seam``.
+     - bench ``test=seam`` on the patched RTL and, in the sign-off run of release 1.1, on the ECO's netlist
+   * - 27
+     - A seam packet of the header alone has its s_axis_tlast on beat 0, so the row "s_axis_tlast not on beat 32" and the new row give it opposite outcomes.
+     - low
+     - The row names beats 1 to 31 and beats after 32.
+     - Interface, section Malformed input
+   * - 28
+     - A packet of the header alone followed by a complete seam packet, by a line marked first, or after a line marked last: the sentence "the next line keeps the held tail and blends it with the default ramp" holds in none of these, while the RTL and the patched model agree.
+     - low
+     - The text says that the next line is blended as if the packet had not come, with the default ramp unless a complete seam packet is written first, and that the rules for a line marked first, no held tail and a dropped mark still apply.
+     - Interface, section Seam packets; bench ``test=seam``
+   * - 29
+     - A core reset just before the last weight beat of a seam packet, whose data reads as a seam header with s_axis_tuser at 1. That rest is now taken as a packet of the header alone without a dropped flag, where release 1.0 flagged it. The same was already true of rests that read as a line configuration or a whole seam packet.
+     - low
+     - No RTL change can tell a cut packet from a whole one after a reset. The text states the exception and advises s_axis_tuser at 0 after a packet's first beat.
+     - Interface, section Resets; simulated in the review only
