@@ -294,7 +294,7 @@ for gate in sorted(cone.gates):
             if same(reach | {target}, {(gate, pin): "true" if value else "false"}):
                 edits.append((gate, pin, value, cell, pins[pin], len(reach)))
                 print(f"eco_plan: {gate} ({cell}) pin {pin} tied to {value} gives the new function "
-                      f"at all {len(reach | {target})} endpoints it reaches")
+                      f"at every register and port that the gate reaches ({len(reach | {target})})")
 
 if not edits:
     sys.exit("eco_plan: no single pin tied to a constant gives the new function; the change needs new cells")
