@@ -287,4 +287,4 @@ signoff:
 
 clean:
 	rm -rf $(GRADE_DIR) $(SYNTH_DIR) build/eq build/signoff $(FLOW_DIR) build/clock_checks build/handoff build/checks \
-	    build/power build/chip_trial build/mutants
+	    build/power build/chip_trial build/mutants $(ECO_DIR)

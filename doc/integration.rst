@@ -3,13 +3,17 @@ Integration notes
 
 ``bfe`` is handed over as one flat hard block on IHP SG13G2, with 605 signal pins on its four edges and its supplies VDD and VSS on TopMetal1 straps.
 The chip carries two engines, one per polarization channel, and the second reuses this database unchanged.
-The figures below come from the routed layout of commit 619d55d, which later commits up to release 1.0 leave unchanged, and each table or sentence names its run.
+The figures below come from the routed layout of release 1.0, which the flow of commit 619d55d builds, and each table or sentence names its run.
 The views, the checks and the chip-level trial ran with ``make handoff``, ``make clock-slew`` and ``make clock-latency``, and slack and IR drop come from the whole sign-off run that wrote runs/signoff.csv.
+
+Release 1.1 is the database of release 1.0 with a metal-only change: one input pin of the packet decoder moves onto a tie cell's net, and two nets are routed again (run record Release 1.1 ECO).
+Its ports, pins, pin order, outline, clock tree, placement and base layers are those of release 1.0, as the sign-off run's frozen check shows, so every boundary figure below holds for both releases.
 
 Views
 -----
 
-``make handoff`` builds every view of the routed block into build/handoff/, with a MANIFEST that names the command behind each file and its sha256.
+``make handoff`` builds every view of the routed block into build/handoff/1.1/, with a MANIFEST that names the release, the command behind each file and its sha256.
+``make handoff RELEASE=1.0`` builds the views of release 1.0 into build/handoff/1.0/.
 It finishes only when the view checks and the chip trial have passed, and none of the views is committed.
 The layout and the netlist are held to the sign-off run and the equivalence target instead.
 
