@@ -89,3 +89,19 @@ Repeat at commit 837f2a0
 
 Commit 837f2a0 adds these records and a comment to commit 7233fb6.
 In fresh clones of it, ``make signoff SIGNOFF_ARGS=--release`` passed again in 48 minutes 26 seconds, with the same last lines, and CI passed all 42 steps in 27 minutes 1 second.
+
+Release 1.0 built after release 1.1
+-----------------------------------
+
+From commit fe03bc8 on, the default release is 1.1, and ``RELEASE=1.0`` selects release 1.0, whose sources, flow and configuration signoff/bfe.toml are those above.
+``make signoff RELEASE=1.0 SIGNOFF_ARGS=--release`` ran in a fresh clone of commit fe03bc8 with an empty HOME, 4 threads for the flow and 8 jobs for the sign-off command, in 52 minutes 17 seconds, beside other runs.
+It took the same steps, with ``release`` in place of ``final``, and ended with:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: 14 passed, 0 listed in signoff/pending, 0 failed
+
+The recorded figures came out equal to those of runs/signoff.csv, and in the build of this machine the final DEF of release 1.0 rebuilt from commit fe03bc8 is byte for byte the one signed off.
+The later commits change the make rules of release 1.0 only where they name the ECO's equivalence, CI's steps and ``make clean``.
