@@ -145,8 +145,8 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      - 0
      - 1.586
    * - :doc:`release_1_1`
-     - 040dd19
-     - ECO of release 1.1 and its sign-off record
+     - 0e20353
+     - ECO of release 1.1, its sign-off record and make signoff, release 1.1
      - +0.138 (func, slow)
      - 0
      - +0.340 / +0.051 (func)

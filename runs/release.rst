@@ -105,3 +105,4 @@ It took the same steps, with ``release`` in place of ``final``, and ended with:
 
 The recorded figures came out equal to those of runs/signoff.csv, and in the build of this machine the final DEF of release 1.0 rebuilt from commit fe03bc8 is byte for byte the one signed off.
 The later commits change the make rules of release 1.0 only where they name the ECO's equivalence, CI's steps and ``make clean``.
+The same run in a fresh clone of commit 0e20353, the commit of release 1.1, passed with the same last lines in 59 minutes 21 seconds, and its final DEF is again byte for byte the one signed off.

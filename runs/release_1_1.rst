@@ -230,5 +230,42 @@ Release 1.0's stages were then run again from the released netlist, and their fi
 Not run
 -------
 
-The kit's extra DRC rules and density rules were not run on the ECO layout, and no scan capture test was run.
+The kit's extra DRC rules were started on a copy of the ECO layout and stopped after 79 minutes, before their end, to leave memory to the release runs, so they have run to their end on the release 1.0 layout alone (run record Extra DRC rules).
+The density rules were not run, and no scan capture test was run.
 ``make beat-count-equivalence``, the proof behind survivor 98, runs on the released decoder, not on the patched one.
+
+Release runs at commit 0e20353
+------------------------------
+
+Release 1.1 is commit 0e20353.
+``make signoff SIGNOFF_ARGS=--release`` ran in a fresh clone of that commit with an empty HOME, 4 threads for the flow and 8 jobs for the sign-off command, in 62 minutes 40 seconds, beside the run of release 1.0 below.
+It checked the patched cases against the patched generator, built release 1.0 and the ECO on it, ran every own check on the ECO layout, built the hand-off views of release 1.1 and ran ``signoff run signoff/bfe_eco.toml -j 8 --release``, which compared the figures with the rows of bfe-eco in runs/signoff.csv:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 1202 s
+    PASS  gatesim      24 of 24 items passed, 1408 s
+    PASS  rtl          7 of 7 items passed, 2532 s
+    PASS  lvs          13 of 13 items passed, 2655 s
+    PASS  drc          3 of 3 items passed, 2668 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bfe-eco: 31 passed; not applicable: rebuilt, levels, faults
+    signoff: 15 passed, 0 listed in signoff/pending, 0 failed
+
+The steps were ``eco-cases-check``, ``release``, ``floorplan-check``, ``route-check``, ``power-sources-check``, ``clock-slew``, ``clock-latency``, ``clock-layers``, ``reset-x-netlist``, ``scan-shift`` and ``echo-latency-netlist`` on the ECO's netlist, ``handoff``, ``beat-count-equivalence`` with its fault target, and the sign-off run.
+The final DEF of the ECO is byte for byte the one that the figures of this record come from, and so is the final DEF of release 1.0 beneath it.
+
+``make signoff RELEASE=1.0 SIGNOFF_ARGS=--release`` ran in another fresh clone of commit 0e20353 in 59 minutes 21 seconds and ended as at commit fe03bc8 (run record Release 1.0):
+
+::
+
+    SIGNOFF PASS bfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: 14 passed, 0 listed in signoff/pending, 0 failed
+
+CI (``bash .ci/run``) passed all 47 steps in a fresh clone of commit 040dd19, whose code is that of commit 0e20353, with an empty HOME, in 32 minutes 20 seconds beside two sign-off runs:
+
+::
+
+    ci: 47 passed, 0 listed in signoff/pending, 0 failed
