@@ -230,7 +230,13 @@ Release 1.0's stages were then run again from the released netlist, and their fi
 Not run
 -------
 
-The kit's extra DRC rules were started on a copy of the ECO layout and stopped after 79 minutes, before their end, to leave memory to the release runs, so they have run to their end on the release 1.0 layout alone (run record Extra DRC rules).
+The kit's extra DRC rules were first started on a copy of the ECO layout beside the release runs and stopped after 79 minutes to leave them memory.
+``signoff run signoff/bfe_extra_rules.toml -D layout=COPY --only drc -j 3`` then ran on the copy to its end after the release runs and passed with no marker in 7,582 s:
+
+::
+
+    PASS  drc          3 of 3 items passed, 7582 s
+
 The density rules were not run, and no scan capture test was run.
 ``make beat-count-equivalence``, the proof behind survivor 98, runs on the released decoder, not on the patched one.
 
@@ -269,3 +275,5 @@ CI (``bash .ci/run``) passed all 47 steps in a fresh clone of commit 040dd19, wh
 ::
 
     ci: 47 passed, 0 listed in signoff/pending, 0 failed
+
+CI passed again, all 47 steps, in a fresh clone of commit f0d66b3, which adds records only, in 29 minutes 32 seconds.
