@@ -85,13 +85,6 @@ $(GRADE_SDC) $(CLOCK_NDR) &: $(GRADE_DIR)/inputs.sha256
 # synthesis
 SDC := constraints/bfe.sdc
 SDC_MODE := flow
-# The ECO's netlist is compared with the patched copy of the RTL, whose synthesis gives the proof's hints. That
-# synthesis must not reach the layout stages, so with EQ_SOURCE=eco this make call builds none of them, and the
-# ECO's netlist is made first by a make call of its own.
-ifeq ($(EQ_SOURCE),eco)
-RTL_LIST ?= build/eco/src/rtl/files.f
-SYNTH_DIR ?= build/eco/synth
-endif
 RTL_LIST ?= rtl/files.f
 RTL_SOURCES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
 # the planned four lanes build in build/synth, the alternative beside it
@@ -119,28 +112,15 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 POWER_SOURCES := signoff/power_sources.toml
 POWER_SOURCES_ARGS := --pitch 100.8 --width 10.0 --first VDD 50.4 --first VSS 100.8
 
-# release 1.1 is the routed database of release 1.0 with the functional ECO of eco/, which patches a copy of
-# the sources in build/eco/src. RELEASE=1.0 builds, checks, signs off and hands off release 1.0 as it was.
-RELEASE ?= 1.1
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ifeq ($(RELEASE),1.0)
+# the release that this commit builds, and its routed views
+VERSION := 1.2
 RELEASE_DIR := build/flow
 RELEASE_LOG := $(RELEASE_DIR)/logs/10_eco.log
-SIGNOFF_CONFIG := signoff/bfe.toml
-else ifeq ($(RELEASE),1.1)
-RELEASE_DIR := $(ECO_FLOW_DIR)
-RELEASE_LOG := $(RELEASE_DIR)/logs/11_function_eco.log
-SIGNOFF_CONFIG := signoff/bfe_eco.toml
-else
-$(error RELEASE must be 1.0 or 1.1)
-endif
 RELEASE_DB := $(RELEASE_DIR)/final.odb
 RELEASE_DEF := $(RELEASE_DIR)/final.def
 RELEASE_GDS := $(RELEASE_DIR)/final.gds
 RELEASE_NETLIST := $(RELEASE_DIR)/final.v
+SIGNOFF_CONFIG := signoff/bfe.toml
 
 # fragments of the model, the tests and the layout
 -include model/cases.mk
@@ -151,7 +131,6 @@ OPENROAD := openroad
 -include flow/handoff.mk
 -include tests/checks/checks.mk
 -include tests/mutants/mutants.mk
--include eco/eco.mk
 
 # equivalence of a netlist with the RTL
 EQ_SOURCE ?= synth
@@ -162,8 +141,6 @@ ifeq ($(EQ_SOURCE),layout)
 EQ_NETLIST = $(LAYOUT_NETLIST)
 else ifeq ($(EQ_SOURCE),final)
 EQ_NETLIST = $(FINAL_NETLIST)
-else ifeq ($(EQ_SOURCE),eco)
-EQ_NETLIST = $(ECO_FLOW_DIR)/final.v
 else
 EQ_NETLIST = $(SYNTH_NETLIST)
 endif
@@ -171,16 +148,7 @@ endif
 .PHONY: equivalence
 equivalence: build/eq/$(EQ_NAME).proved
 
-ifeq ($(EQ_SOURCE),eco)
-EQ_NETLIST_RULE :=
-build/eq/$(EQ_NAME).sha256: | eco-netlist-first
-
-.PHONY: eco-netlist-first
-eco-netlist-first:
-	@$(MAKE) --no-print-directory release RELEASE=1.1 EQ_SOURCE=synth
-else
 EQ_NETLIST_RULE = $(EQ_NETLIST)
-endif
 
 build/eq/$(EQ_NAME).sha256: FORCE $(EQ_NETLIST_RULE)
 	$(call content_stamp,$(EQ_NETLIST) $(RTL_LIST) $(RTL_SOURCES) $(EQ_SCRIPT) $(EQ_TEMPLATE) $(LIBS_SLOW) \
@@ -191,17 +159,17 @@ build/eq/$(EQ_NAME).proved: build/eq/$(EQ_NAME).sha256 $(EQ_NETLIST_RULE)
 	$(run_equivalence)
 	cp $< $@
 
-# sign-off runs, of the configuration that RELEASE selects
+# sign-off runs
 SIGNOFF_THREADS := 8
 
 .PHONY: bench function early signoff signoff-run
-bench: $(if $(filter 1.1,$(RELEASE)),eco-source)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench-$(RELEASE)
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
 # the bench with its coverage and mutants. Its simulations are independent, so they take the sign-off run's
 # jobs rather than the layout's pinned thread count.
-function: $(if $(filter 1.1,$(RELEASE)),eco-source)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function-$(RELEASE)
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
 
 early: $(PLACED_DEF)
 	$(if $(PLACED_DEF),,$(error PLACED_DEF is not defined by the layout fragment))
@@ -243,21 +211,17 @@ cases-check: cases
 	git diff --exit-code -- tests/cases
 	test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)"
 
-# The layout steps build release 1.0 and then the ECO of release 1.1 on it. The bench, coverage and mutants run on
-# the patched sources, and the released bench alone on the sources in place.
-CI_STEPS := cases-check eco-cases-check test-addressing !test-addressing-fault bench:RELEASE=1.0 function \
+CI_STEPS := cases-check test-addressing !test-addressing-fault function \
     bench-internal !memory-enable-fault !gated-clock-fault reset-x !reset-x-fault synth equivalence place \
-    equivalence:EQ_SOURCE=layout early:RELEASE=1.0 floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
+    equivalence:EQ_SOURCE=layout early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
     scan-shift !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault \
-    final route-check:RELEASE=1.0 release route-check !route-check-fault power-sources-check !power-sources-check-fault \
-    equivalence:EQ_SOURCE=eco !eco-plan-fault \
+    final route-check !route-check-fault equivalence:EQ_SOURCE=final power-sources-check !power-sources-check-fault \
     clock-slew !clock-slew-fault clock-latency !clock-latency-fault clock-layers !clock-layers-fault \
     handoff !handoff-liberty-check-fault !handoff-corners-check-fault !handoff-lef-check-fault !handoff-lef-obstruction-fault !chip-trial-fault \
     !handoff-sdc-check-fault
 
-# from a clean checkout to GDS, the whole sign-off run and the project's own checks on the routed block of the
-# release that RELEASE selects
-SIGNOFF_STEPS := $(if $(filter 1.1,$(RELEASE)),eco-cases-check) release floorplan-check route-check power-sources-check clock-slew clock-latency clock-layers \
+# from a clean checkout to GDS, the whole sign-off run and the project's own checks on the routed block
+SIGNOFF_STEPS := release floorplan-check route-check power-sources-check clock-slew clock-latency clock-layers \
     reset-x-netlist:NETLIST_STAGE=final scan-shift:NETLIST_STAGE=final echo-latency-netlist:NETLIST_STAGE=final \
     handoff beat-count-equivalence !beat-count-equivalence-fault signoff-run
 
@@ -287,4 +251,4 @@ signoff:
 
 clean:
 	rm -rf $(GRADE_DIR) $(SYNTH_DIR) build/eq build/signoff $(FLOW_DIR) build/clock_checks build/handoff build/checks \
-	    build/power build/chip_trial build/mutants $(ECO_DIR)
+	    build/power build/chip_trial build/mutants

@@ -1,4 +1,4 @@
-HANDOFF_DIR := build/handoff/$(RELEASE)
+HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_CORNERS := slow typ fast
@@ -7,7 +7,7 @@ HANDOFF_MODES := func shift
 ROUTED_DB := $(RELEASE_DB)
 HANDOFF_PIN_ORDER := $(FLOW_DIR)/pin_order.txt
 HANDOFF_SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
-CHIP_TRIAL_DIR := build/chip_trial/$(RELEASE)
+CHIP_TRIAL_DIR := build/chip_trial
 EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 HANDOFF_LIBS_slow := $(LIBS_SLOW)
 HANDOFF_LIBS_typ := $(LIB_TYP) $(MACRO_LIBS_TYP)
@@ -263,19 +263,14 @@ chip-trial-fault: $(HANDOFF_CLOSED_LEF) $(TECH_LEF) $(FLOW_SETTINGS) $(CHIP_POWE
 	    $(call judge_fault,$@,$(CHIP_TRIAL_DIR)/fault/chip_trial.rpt,^MISS chip_trial (joints: .*touches an obstruction|pins: .*without a joint: ),the closed supply pin)
 
 # what each file is and the command that made it
-ifeq ($(RELEASE),1.0)
-HANDOFF_RELEASE_NOTE := the database of the flow as signed off at release 1.0
+HANDOFF_RELEASE_NOTE := the database of the flow as signed off at release $(VERSION)
 HANDOFF_FINAL_STAGE := flow/eco.tcl
-else
-HANDOFF_RELEASE_NOTE := the database of release 1.0 with the metal-only change of release 1.1 (eco/, flow/function_eco.tcl)
-HANDOFF_FINAL_STAGE := flow/function_eco.tcl
-endif
 manifest_lib = $(PNR) flow/timing_model.tcl (write_timing_model, the $(call view_corner,$(1)) corner alone, mode \
     $(call view_mode,$(1)), $(HANDOFF_VIEW_SDC))
 manifest_sdc = $(PNR) flow/write_sdc.tcl (write_sdc, mode $(1) of $(SDC), corners $(HANDOFF_CORNERS))
 
 $(HANDOFF_DIR)/MANIFEST: flow/handoff.mk $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_PASSES)
-	@{ printf '%s\n%s\n\n' "bfe release $(RELEASE), routed, for chip integration" "$(HANDOFF_RELEASE_NOTE)"; \
+	@{ printf '%s\n%s\n\n' "bfe release $(VERSION), routed, for chip integration" "$(HANDOFF_RELEASE_NOTE)"; \
 	   printf '%-19s %s\n' \
 	    bfe.gds "$(RELEASE_GDS), from make release: $(GDS_PYTHON) flow/gds.py" \
 	    bfe.v "$(RELEASE_NETLIST) without fill cells, from make release: $(PNR) $(HANDOFF_FINAL_STAGE)" \

@@ -540,12 +540,10 @@ class Engine:
                 self.state = "header"
             return "config"
 
+        # a header alone only returns the blender to the default ramp
         self.seam_valid = False
         self.seam_count = 0
-        self.state = "seam"
-        if last:
-            self.dropped = True
-            self.state = "header"
+        self.state = "header" if last else "seam"
         return "seam"
 
     def _config_failed(self):
@@ -982,6 +980,16 @@ def self_test():
     flags = flags_after(long_line)
     test.check("data beyond L marks the next line", len(flags) == 2 and not flags[0]["dropped"]
                and flags[1]["dropped"])
+
+    # seam packets of one and two beats between a line that leaves a tail and the next
+    tail_line = config_packet(LineConfig(0, 512, 64, first=True)) + data_packet(random_samples(rng, 512, 100))
+    header = SYNC | SEAM_PACKET << 16
+    flags = flags_after(tail_line + [(header, 1, 1)])
+    test.check("seam header alone keeps the tail and the dropped mark clear", len(flags) == 2
+               and not flags[1]["dropped"] and not flags[1]["seam_break"])
+    flags = flags_after(tail_line + [(header, 1, 0), (0, 0, 1)])
+    test.check("seam packet of two beats sets the dropped mark", len(flags) == 2
+               and flags[1]["dropped"] and flags[1]["seam_break"])
 
     print(f"self-test {'passed' if test.failures == 0 else 'failed'}: {test.failures} failures")
     return test.failures == 0

@@ -58,6 +58,18 @@ def linear_ramp(count):
     return weights + [0] * (model.SEAM_WEIGHTS - count)
 
 
+def seam_header(last=1):
+    return [(model.SYNC | model.SEAM_PACKET << 16, 1, last)]
+
+
+def replay(*packets):
+    engine = model.Engine()
+    for packet in packets:
+        for data, user, last in packet:
+            engine.beat(data, user, last)
+    return engine.lines
+
+
 class Case:
     def __init__(self, name, seed, summary):
         self.name = name
@@ -362,7 +374,7 @@ def malformed():
 
 
 def seam():
-    case = Case("seam", 106, "seam packets early and late in a line, and of the wrong length")
+    case = Case("seam", 106, "seam packets early and late in a line, of the wrong length, and of the header alone")
     rng = case.rng
     first_weights = linear_ramp(128)
     second_weights = raised_cosine(256)
@@ -412,6 +424,75 @@ def seam():
     case.send(model.seam_packet(fourth_weights), gaps={5: 12, 30: 3})
     configure(512, 64, last=True)
     data(512)
+
+    fourth_packet = model.seam_packet(fourth_weights)
+    fifth_packet = model.seam_packet(raised_cosine(200))
+
+    def burst(tail, first=False, last=False, step=800):
+        config = model.LineConfig(0, 512, tail, first, last, step, random_coefficients(rng, 512))
+        packets = model.line_packets(config, case.samples(512))
+        case.send(packets)
+        return packets, case.engine.lines[-1]
+
+    def check(condition, message):
+        if not condition:
+            raise RuntimeError(f"seam: {message}")
+
+    def user_bits(line, mask):
+        return [bool(user & mask) for _, user, _ in line.beats]
+
+    def kept_tail(line, tail, name):
+        check(line.blend_count == tail, f"{name} blends {line.blend_count} samples, not {tail}")
+        check(not any(user_bits(line, model.USER_DROPPED | model.USER_SEAM_BREAK)),
+              f"{name} has the dropped or seam break bit set")
+        check(user_bits(line, model.USER_BLEND) == [4 * b < tail for b in range(len(line.beats))],
+              f"{name} marks other beats as blended than its head")
+
+    def dropped_tail(line, name):
+        check(line.blend_count == 0 and all(user_bits(line, model.USER_DROPPED))
+              and all(user_bits(line, model.USER_SEAM_BREAK)) and not any(user_bits(line, model.USER_BLEND)),
+              f"{name} keeps its tail or lacks the dropped and seam break bits")
+
+    # header alone between two bursts, while the fourth table is valid
+    opening, _ = burst(128, first=True, step=700)
+    case.send(seam_header())
+    after_header, line = burst(256, step=1300)
+    kept_tail(line, 128, "line after the header alone")
+    check(line.beats == replay(opening, after_header)[1].beats,
+          "line after the header alone does not blend with the default ramp")
+    check(line.beats != replay(fourth_packet, opening, after_header)[1].beats,
+          "the default ramp and the fourth table give the same blend")
+
+    # complete packet for the next line, then the header alone in the middle of that line's head
+    # blend, placed there by the timeline estimate
+    head = 256
+    case.send(fifth_packet)
+    holding, line = burst(96, step=500)
+    case.gap(max(0, case.seam_hold - head // 8 - case.time))
+    case.send(seam_header())
+    kept_tail(line, head, "line that holds the header alone")
+    check(line.beats == replay(fifth_packet, after_header, holding)[1].beats,
+          "line that holds the header alone does not blend with the fifth table")
+    check(line.beats != replay(after_header, holding)[1].beats,
+          "the default ramp and the fifth table give the same blend")
+
+    after_hold, line = burst(64, step=2500)
+    kept_tail(line, 96, "line after the held header alone")
+    check(line.beats == replay(holding, after_hold)[1].beats,
+          "line after the held header alone does not blend with the default ramp")
+    check(line.beats != replay(fifth_packet, holding, after_hold)[1].beats,
+          "the default ramp and the fifth table give the same blend")
+
+    # two-beat packet between two bursts is malformed and drops the tail
+    case.send(seam_header(last=0) + [(fifth_packet[1][0], 0, 1)])
+    _, line = burst(32, step=900)
+    dropped_tail(line, "line after a two-beat seam packet")
+
+    # header alone after a bad header leaves the dropped mark set
+    case.send([(model.SYNC | 7 << 16, 1, 1)])
+    case.send(seam_header())
+    _, line = burst(32, last=True, step=900)
+    dropped_tail(line, "line after a bad header and the header alone")
     case.finish()
     return case
 

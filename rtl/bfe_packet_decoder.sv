@@ -221,12 +221,11 @@ module bfe_packet_decoder (
               state <= CONFIG;
           end
 
+          // a seam packet of the header alone only resets the weights to the default ramp
           if (take_seam_header) begin
             beat_count <= 5'd0;
             seam_half <= 1'b0;
-            if (in_last)
-              dropped_mark <= 1'b1;
-            else
+            if (!in_last)
               state <= SEAM;
           end
 

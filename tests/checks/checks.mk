@@ -4,7 +4,7 @@ CHECKS_DIR := tests/checks
 NETLIST_STAGE ?= layout
 ifeq ($(NETLIST_STAGE),final)
 CHECK_NETLIST = $(RELEASE_NETLIST)
-CHECKS_BUILD := build/checks/final-$(RELEASE)
+CHECKS_BUILD := build/checks/final
 else ifeq ($(NETLIST_STAGE),layout)
 CHECK_NETLIST = $(LAYOUT_NETLIST)
 CHECKS_BUILD := build/checks
