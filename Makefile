@@ -212,7 +212,8 @@ cases-check: cases
 	test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)"
 
 CI_STEPS := cases-check test-addressing !test-addressing-fault function \
-    bench-internal !memory-enable-fault !gated-clock-fault reset-x !reset-x-fault synth equivalence place \
+    bench-internal !memory-enable-fault !memory-enable-fault:MEMORY_FAULT=table_repeat !gated-clock-fault \
+    !gate-enable-fault !table-word-fault reset-x !reset-x-fault synth equivalence place \
     equivalence:EQ_SOURCE=layout early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
     scan-shift !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault \
     final route-check !route-check-fault equivalence:EQ_SOURCE=final power-sources-check !power-sources-check-fault \

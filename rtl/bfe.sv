@@ -286,13 +286,21 @@ module bfe #(
     .write_select   (write_select)
   );
 
+  // pass code 0 is the load pass
+  logic load_issue;
+
+  assign load_issue = issue_valid && issue_pass == 3'd0;
+
   bfe_read_crossbar #(
     .LANES (LANES)
   ) u_read_crossbar (
     .clk         (core_clk),
+    .rst_n       (core_rst_n_sync),
+    .scan_en     (scan_en),
     .bank_data   (bank_read_data),
     .read_select (read_select),
     .read_load   (read_load),
+    .load_issue  (load_issue),
     .load_half   (load_half),
     .load_data   (load_data),
     .operands    (lane_operands)
@@ -336,6 +344,7 @@ module bfe #(
     ) u_phase (
       .clk           (core_clk),
       .rst_n         (core_rst_n_sync),
+      .scan_en       (scan_en),
       .prep_valid    (prep_valid),
       .prep_slot     (prep_slot),
       .prep_phase    (prep_phase),
@@ -354,6 +363,7 @@ module bfe #(
     bfe_lane u_lane (
       .clk               (core_clk),
       .rst_n             (core_rst_n_sync),
+      .scan_en           (scan_en),
       .operand_valid     (lane_valid),
       .operand_butterfly (lane_butterfly),
       .operand_shift     (lane_shift),
@@ -372,6 +382,7 @@ module bfe #(
     bfe_twiddle_table u_table (
       .clk        (core_clk),
       .rst_n      (core_rst_n_sync),
+      .scan_en    (scan_en),
       .test_mode  (scan_mode),
       .read_en    (table_read[lane]),
       .read_index (table_index[lane*11 +: 11]),
@@ -385,6 +396,7 @@ module bfe #(
   bfe_table_fill u_table_fill (
     .clk          (core_clk),
     .rst_n        (core_rst_n_sync),
+    .scan_en      (scan_en),
     .fill_en      (fill_en),
     .fill_addr    (fill_addr),
     .fill_data    (fill_data),
@@ -401,6 +413,7 @@ module bfe #(
   bfe_blender u_blender (
     .clk          (core_clk),
     .rst_n        (core_rst_n_sync),
+    .scan_en      (scan_en),
     .test_mode    (scan_mode),
     .line_start   (line_start),
     .out_valid    (out_valid),

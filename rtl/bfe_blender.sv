@@ -1,6 +1,7 @@
 module bfe_blender (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         test_mode,
 
   input  logic         line_start,
@@ -121,9 +122,17 @@ module bfe_blender (
 
   assign ramp_base = out_beat == 9'd0 ? 24'd0 : ramp_next;
 
-  always_ff @(posedge clk)
-    if (out_valid && head)
-      ramp_next <= ramp_base + 24'({tail_step, 2'b00});
+  logic ramp_clk;
+
+  bfe_clock_gate u_ramp_gate (
+    .clk         (clk),
+    .enable      (out_valid && head),
+    .test_enable (scan_en),
+    .gated_clk   (ramp_clk)
+  );
+
+  always_ff @(posedge ramp_clk)
+    ramp_next <= ramp_base + 24'({tail_step, 2'b00});
 
   // tail record, seam table validity and seam hold
   always_ff @(posedge clk or negedge rst_n)
@@ -146,14 +155,22 @@ module bfe_blender (
         seam_busy <= 1'b0;
     end
 
-  always_ff @(posedge clk)
-    if (out_valid && line_end) begin
+  logic tail_clk;
+
+  bfe_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (out_valid && line_end),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
       tail_beats <= out_m[8:2];
       tail_exp <= out_exp;
       tail_step <= out_step;
       tail_step3 <= 18'({out_step, 1'b0}) + 18'(out_step);
       tail_parity <= out_parity;
-    end
+  end
 
   // stage 1: memory requests
   logic         overlap_en;
@@ -181,12 +198,35 @@ module bfe_blender (
       seam_we <= seam_wr_en;
     end
 
+  // memory addresses and data, for a beat or a seam table write
+  logic request_clk;
+
+  bfe_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (out_valid || seam_wr_en),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
   // N/4 is a multiple of 128, so the low bits of beat_end give the beat's
   // place within the withheld tail.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     overlap_addr <= withheld ? {out_parity, beat_end[6:0]} : {tail_parity, out_beat[6:0]};
     seam_addr <= seam_wr_en ? seam_wr_addr : out_beat[5:0];
     seam_wdata <= seam_wr_data;
+  end
+
+  // every stage below loads only in the cycles in which a beat moves into it
+  logic stage1_clk;
+
+  bfe_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (out_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     stage1_data <= out_data;
     stage1_head_shift <= head_shift;
     stage1_tail_shift <= tail_shift;
@@ -206,7 +246,17 @@ module bfe_blender (
     else
       stage_valid <= {stage_valid[STAGES-1:1], out_valid};
 
-  always_ff @(posedge clk) begin
+  // the control pipe shifts while a beat is in the blender
+  logic control_clk;
+
+  bfe_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (out_valid || stage_valid[STAGES-1:1] != '0),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     control[1].keep <= !withheld;
     control[1].head <= head;
     control[1].use_seam <= seam_valid;
@@ -215,6 +265,29 @@ module bfe_blender (
     for (int stage = 2; stage < STAGES; stage++)
       control[stage] <= control[stage-1];
   end
+
+  // stage clocks, and for the weighting a clock of head beats alone
+  logic [STAGES:2] stage_clk;
+  logic [5:3]      weight_clk;
+
+  for (genvar stage = 2; stage <= STAGES; stage++) begin : g_stage_gate
+    bfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[stage-1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+  for (genvar stage = 3; stage <= 5; stage++) begin : g_weight_gate
+    bfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[stage-1] && control[stage-1].head),
+      .test_enable (scan_en),
+      .gated_clk   (weight_clk[stage])
+    );
+  end
+
 
   // overlap store and seam table
   logic [127:0] overlap_rdata;
@@ -265,7 +338,7 @@ module bfe_blender (
   logic [4:0]   stage2_tail_shift;
   logic [15:0]  stage2_ramp [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     for (int part = 0; part < 8; part++)
       stage2_head[16*part +: 16] <= round_shift(stage1_data[16*part +: 16], stage1_head_shift);
     for (int sample = 0; sample < 4; sample++)
@@ -280,10 +353,12 @@ module bfe_blender (
   logic [4:0]   stage3_tail_shift;
   logic [15:0]  stage3_ramp [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3])
+    stage3_head <= stage2_head;
+
+  always_ff @(posedge weight_clk[3]) begin
     stage3_tail <= overlap_rdata;
     stage3_seam <= seam_rdata;
-    stage3_head <= stage2_head;
     stage3_tail_shift <= stage2_tail_shift;
     stage3_ramp <= stage2_ramp;
   end
@@ -293,26 +368,30 @@ module bfe_blender (
   logic signed [16:0] stage4_diff [8];
   logic [15:0]        stage4_weight [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge weight_clk[4]) begin
     for (int part = 0; part < 8; part++)
       stage4_diff[part] <= aligned_difference(stage3_tail[16*part +: 16], stage3_tail_shift, stage3_head[16*part +: 16]);
     for (int sample = 0; sample < 4; sample++)
       stage4_weight[sample] <= control[3].use_seam ? stage3_seam[16*sample +: 16] : stage3_ramp[sample];
-    stage4_head <= stage3_head;
   end
+
+  always_ff @(posedge stage_clk[4])
+    stage4_head <= stage3_head;
 
   // stage 5: weight times difference, in two halves of the weight
   logic [127:0]       stage5_head;
   logic signed [25:0] stage5_low [8];
   logic signed [25:0] stage5_high [8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge weight_clk[5]) begin
     for (int part = 0; part < 8; part++) begin
       stage5_low[part] <= $signed({1'b0, stage4_weight[part/2][7:0]}) * stage4_diff[part];
       stage5_high[part] <= $signed({1'b0, stage4_weight[part/2][15:8]}) * stage4_diff[part];
     end
-    stage5_head <= stage4_head;
   end
+
+  always_ff @(posedge stage_clk[5])
+    stage5_head <= stage4_head;
 
   // stage 6: sum and output
   logic [127:0] blended;
@@ -321,7 +400,7 @@ module bfe_blender (
     for (int part = 0; part < 8; part++)
       blended[16*part +: 16] = weighted_sum(stage5_head[16*part +: 16], stage5_high[part], stage5_low[part]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     blend_data <= control[5].head ? blended : stage5_head;
     blend_user <= control[5].user;
     blend_last <= control[5].last;

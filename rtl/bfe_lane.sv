@@ -1,6 +1,7 @@
 module bfe_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        operand_valid,
   input  logic        operand_butterfly,
@@ -41,6 +42,13 @@ module bfe_lane (
     return (part >= 16'sd16384) || (part <= -16'sd16384);
   endfunction
 
+  // Each stage loads only when an operation moves into it, and the sum path
+  // and the second operand only for a butterfly, since the phase passes
+  // leave them unused.
+  logic [8:4] stage_clk;
+  logic [7:4] sum_clk;
+  logic       v_clk;
+
   // operands
   logic        valid_4;
   logic        butterfly_4;
@@ -56,13 +64,29 @@ module bfe_lane (
       valid_4 <= operand_valid;
   end
 
-  always_ff @(posedge clk) begin
+  bfe_clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[4])
+  );
+
+  bfe_clock_gate u_operand_v_gate (
+    .clk         (clk),
+    .enable      (operand_valid && operand_butterfly),
+    .test_enable (scan_en),
+    .gated_clk   (v_clk)
+  );
+
+  always_ff @(posedge stage_clk[4]) begin
     butterfly_4 <= operand_butterfly;
     shift_4     <= operand_shift;
     first_4     <= operand_first;
     u_4         <= operand_u;
-    v_4         <= operand_v;
   end
+
+  always_ff @(posedge v_clk)
+    v_4 <= operand_v;
 
   // sum and difference
   logic               valid_5;
@@ -93,12 +117,29 @@ module bfe_lane (
       valid_5 <= valid_4;
   end
 
-  always_ff @(posedge clk) begin
+  bfe_clock_gate u_stage5_gate (
+    .clk         (clk),
+    .enable      (valid_4),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[5])
+  );
+
+  bfe_clock_gate u_sum5_gate (
+    .clk         (clk),
+    .enable      (valid_4 && butterfly_4),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk[5])
+  );
+
+  always_ff @(posedge sum_clk[5]) begin
+    sum_re_5 <= u_re + v_re;
+    sum_im_5 <= u_im + v_im;
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
     butterfly_5 <= butterfly_4;
     shift_5     <= shift_4;
     first_5     <= first_4;
-    sum_re_5    <= u_re + v_re;
-    sum_im_5    <= u_im + v_im;
     diff_re_5   <= butterfly_4 ? u_re - v_re : u_re;
     diff_im_5   <= butterfly_4 ? u_im - v_im : u_im;
     cos_5       <= twiddle[15:0];
@@ -138,12 +179,29 @@ module bfe_lane (
       valid_6 <= valid_5;
   end
 
-  always_ff @(posedge clk) begin
+  bfe_clock_gate u_stage6_gate (
+    .clk         (clk),
+    .enable      (valid_5),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[6])
+  );
+
+  bfe_clock_gate u_sum6_gate (
+    .clk         (clk),
+    .enable      (valid_5 && butterfly_5),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk[6])
+  );
+
+  always_ff @(posedge sum_clk[6]) begin
+    sum_re_6 <= sum_re_5;
+    sum_im_6 <= sum_im_5;
+  end
+
+  always_ff @(posedge stage_clk[6]) begin
     butterfly_6 <= butterfly_5;
     shift_6     <= shift_5;
     first_6     <= first_5;
-    sum_re_6    <= sum_re_5;
-    sum_im_6    <= sum_im_5;
     for (int nibble = 0; nibble < 4; nibble++) begin
       re_cos_6[nibble] <= diff_re_5 * cos_nibble[nibble];
       im_sin_6[nibble] <= diff_im_5 * sin_nibble[nibble];
@@ -171,12 +229,29 @@ module bfe_lane (
       valid_7 <= valid_6;
   end
 
-  always_ff @(posedge clk) begin
+  bfe_clock_gate u_stage7_gate (
+    .clk         (clk),
+    .enable      (valid_6),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[7])
+  );
+
+  bfe_clock_gate u_sum7_gate (
+    .clk         (clk),
+    .enable      (valid_6 && butterfly_6),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk[7])
+  );
+
+  always_ff @(posedge sum_clk[7]) begin
+    sum_re_7 <= sum_re_6;
+    sum_im_7 <= sum_im_6;
+  end
+
+  always_ff @(posedge stage_clk[7]) begin
     butterfly_7 <= butterfly_6;
     shift_7     <= shift_6;
     first_7     <= first_6;
-    sum_re_7    <= sum_re_6;
-    sum_im_7    <= sum_im_6;
     real_high_7 <= (28'(re_cos_6[3]) <<< 4) + 28'(re_cos_6[2]) - (28'(im_sin_6[3]) <<< 4) - 28'(im_sin_6[2]);
     real_low_7  <= (28'(re_cos_6[1]) <<< 4) + 28'(re_cos_6[0]) - (28'(im_sin_6[1]) <<< 4) - 28'(im_sin_6[0]);
     imag_high_7 <= (28'(re_sin_6[3]) <<< 4) + 28'(re_sin_6[2]) + (28'(im_cos_6[3]) <<< 4) + 28'(im_cos_6[2]);
@@ -195,7 +270,23 @@ module bfe_lane (
       valid_8 <= valid_7;
   end
 
-  always_ff @(posedge clk) begin
+  bfe_clock_gate u_stage8_gate (
+    .clk         (clk),
+    .enable      (valid_7),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[8])
+  );
+
+  logic result_v_clk;
+
+  bfe_clock_gate u_result_v_gate (
+    .clk         (clk),
+    .enable      (valid_7 && butterfly_7),
+    .test_enable (scan_en),
+    .gated_clk   (result_v_clk)
+  );
+
+  always_ff @(posedge stage_clk[8]) begin
     butterfly_8 <= butterfly_7;
     first_8     <= first_7;
     if (butterfly_7) begin
@@ -205,6 +296,9 @@ module bfe_lane (
       result_u[15:0]  <= round_product(real_high_7, real_low_7, shift_7);
       result_u[31:16] <= round_product(imag_high_7, imag_low_7, shift_7);
     end
+  end
+
+  always_ff @(posedge result_v_clk) begin
     result_v[15:0]  <= round_product(real_high_7, real_low_7, shift_7);
     result_v[31:16] <= round_product(imag_high_7, imag_low_7, shift_7);
   end

@@ -4,6 +4,7 @@ module bfe_phase_gen #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        prep_valid,
   input  logic        prep_slot,
@@ -30,8 +31,6 @@ module bfe_phase_gen #(
   localparam logic [31:0] STEP_ACCEL_WEIGHT  = 32'(LANES * LANE + LANES * (LANES - 1) / 2);
 
   // start states, built in two cycles from the held prep bus
-  logic [31:0] pending_phase [2];
-  logic [31:0] pending_step  [2];
   logic        prep_second;
   logic        prep_second_slot;
 
@@ -42,13 +41,31 @@ module bfe_phase_gen #(
       prep_second <= prep_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (prep_valid) begin
-      prep_second_slot         <= prep_slot;
-      pending_phase[prep_slot] <= prep_phase + START_STEP_WEIGHT * prep_step;
-      pending_step[prep_slot]  <= STEP_STEP_WEIGHT * prep_step + STEP_ACCEL_WEIGHT * prep_accel;
-    end else if (prep_second) begin
-      pending_phase[prep_second_slot] <= pending_phase[prep_second_slot] + START_ACCEL_WEIGHT * prep_accel;
+  always_ff @(posedge clk)
+    if (prep_valid)
+      prep_second_slot <= prep_slot;
+
+  // one gated clock for each start state, which changes twice a pass
+  for (genvar slot = 0; slot < 2; slot++) begin : g_pending
+    logic pending_clk;
+
+    bfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((prep_valid && prep_slot == 1'(slot)) || (prep_second && prep_second_slot == 1'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (pending_clk)
+    );
+
+    logic [31:0] start_phase;
+    logic [31:0] start_step;
+
+    always_ff @(posedge pending_clk) begin
+      if (prep_valid) begin
+        start_phase <= prep_phase + START_STEP_WEIGHT * prep_step;
+        start_step  <= STEP_STEP_WEIGHT * prep_step + STEP_ACCEL_WEIGHT * prep_accel;
+      end else begin
+        start_phase <= start_phase + START_ACCEL_WEIGHT * prep_accel;
+      end
     end
   end
 
@@ -62,23 +79,30 @@ module bfe_phase_gen #(
 
   always_comb begin
     if (issue_first) begin
-      source_phase = pending_phase[0];
-      source_step  = pending_step[0];
+      source_phase = g_pending[0].start_phase;
+      source_step  = g_pending[0].start_step;
     end else if (issue_mid) begin
-      source_phase = pending_phase[1];
-      source_step  = pending_step[1];
+      source_phase = g_pending[1].start_phase;
+      source_step  = g_pending[1].start_step;
     end else begin
       source_phase = phase;
       source_step  = step;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_valid && issue_rotate) begin
-      phase       <= source_phase + source_step;
-      step        <= source_step + step_accel;
-      phase_index <= source_phase[31:21] + 11'(source_phase[20]);
-    end
+  logic rotate_clk;
+
+  bfe_clock_gate u_rotate_gate (
+    .clk         (clk),
+    .enable      (issue_valid && issue_rotate),
+    .test_enable (scan_en),
+    .gated_clk   (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk) begin
+    phase       <= source_phase + source_step;
+    step        <= source_step + step_accel;
+    phase_index <= source_phase[31:21] + 11'(source_phase[20]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -5,10 +5,13 @@ module bfe_read_crossbar #(
   localparam int SLOTS     = 2 * LANES
 ) (
   input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic [BANKS*32-1:0]        bank_data,
   input  logic [SLOTS*BANK_BITS-1:0] read_select,
   input  logic                       read_load,
+  input  logic                       load_issue,
 
   input  logic                       load_half,
   input  logic [127:0]               load_data,
@@ -18,11 +21,26 @@ module bfe_read_crossbar #(
 
   localparam int LOAD_STAGES = 4;
 
-  // input samples, delayed to meet the bank data
-  // the decoder holds a beat until it is taken, so the capture needs no enable
-  logic [LANES*32-1:0] load_sample [LOAD_STAGES];
+  // input samples, delayed to meet the bank data. The delay line shifts only
+  // while a load operation is in it.
+  logic [LANES*32-1:0]    load_sample [LOAD_STAGES];
+  logic [LOAD_STAGES-1:1] load_moved;
+  logic                   load_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      load_moved <= '0;
+    else
+      load_moved <= {load_moved[LOAD_STAGES-2:1], load_issue};
+
+  bfe_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load_issue || load_moved != '0),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     if (LANES == 4)
       load_sample[0] <= load_data[LANES*32-1:0];
     else

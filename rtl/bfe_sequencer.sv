@@ -382,29 +382,37 @@ module bfe_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!prep_busy) begin
-      if (focus_request) begin
-        prep_slot  <= 1'b0;
-        prep_phase <= active_word(FOCUS_PHASE);
-        prep_step  <= active_word(FOCUS_STEP);
-        prep_accel <= active_word(FOCUS_ACCEL);
-      end else if (mid_request) begin
-        prep_slot  <= 1'b1;
-        prep_phase <= active_word(MID_PHASE);
-        prep_step  <= active_word(MID_STEP);
-        prep_accel <= active_word(FOCUS_ACCEL);
-      end else if (reramp_request) begin
-        prep_slot  <= 1'b0;
-        prep_phase <= active_word(RERAMP_PHASE);
-        prep_step  <= active_word(RERAMP_STEP);
-        prep_accel <= active_word(RERAMP_ACCEL);
-      end else begin
-        prep_slot  <= 1'b0;
-        prep_phase <= word_of(cfg_coef, DERAMP_PHASE);
-        prep_step  <= word_of(cfg_coef, DERAMP_STEP);
-        prep_accel <= word_of(cfg_coef, DERAMP_ACCEL);
-      end
+  // the start state bus loads only for a request that it serves
+  logic prep_clk;
+
+  bfe_clock_gate u_prep_gate (
+    .clk         (clk),
+    .enable      (!prep_busy && (focus_request || mid_request || reramp_request || deramp_request)),
+    .test_enable (scan_en),
+    .gated_clk   (prep_clk)
+  );
+
+  always_ff @(posedge prep_clk) begin
+    if (focus_request) begin
+      prep_slot  <= 1'b0;
+      prep_phase <= active_word(FOCUS_PHASE);
+      prep_step  <= active_word(FOCUS_STEP);
+      prep_accel <= active_word(FOCUS_ACCEL);
+    end else if (mid_request) begin
+      prep_slot  <= 1'b1;
+      prep_phase <= active_word(MID_PHASE);
+      prep_step  <= active_word(MID_STEP);
+      prep_accel <= active_word(FOCUS_ACCEL);
+    end else if (reramp_request) begin
+      prep_slot  <= 1'b0;
+      prep_phase <= active_word(RERAMP_PHASE);
+      prep_step  <= active_word(RERAMP_STEP);
+      prep_accel <= active_word(RERAMP_ACCEL);
+    end else begin
+      prep_slot  <= 1'b0;
+      prep_phase <= word_of(cfg_coef, DERAMP_PHASE);
+      prep_step  <= word_of(cfg_coef, DERAMP_STEP);
+      prep_accel <= word_of(cfg_coef, DERAMP_ACCEL);
     end
   end
 

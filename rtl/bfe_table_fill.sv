@@ -1,6 +1,7 @@
 module bfe_table_fill (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   output logic        fill_en,
   output logic [8:0]  fill_addr,
@@ -76,7 +77,18 @@ module bfe_table_fill (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The rotation clock runs until the last word, and also in reset, so that
+  // the reset values are clocked in where a simulation starts in reset.
+  logic rotate_clk;
+
+  bfe_clock_gate u_rotate_gate (
+    .clk         (clk),
+    .enable      (rotating || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk or negedge rst_n) begin
     if (!rst_n) begin
       word         <= '0;
       iteration    <= '0;
@@ -86,7 +98,7 @@ module bfe_table_fill (
       x            <= GAIN;
       y            <= '0;
       z            <= '0;
-    end else if (rotating) begin
+    end else begin
       if (iteration != 5'(ITERATIONS)) begin
         iteration    <= iteration + 5'd1;
         shift_select <= shift_select << 1;
@@ -126,12 +138,19 @@ module bfe_table_fill (
       result_valid <= rotating && iteration == 5'(ITERATIONS);
   end
 
-  always_ff @(posedge clk) begin
-    if (rotating && iteration == 5'(ITERATIONS)) begin
-      result_word <= word;
-      result_cos  <= scale(x);
-      result_sin  <= scale(y);
-    end
+  logic result_clk;
+
+  bfe_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (rotating && iteration == 5'(ITERATIONS)),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_word <= word;
+    result_cos  <= scale(x);
+    result_sin  <= scale(y);
   end
 
   // word k, then its mirror 512 - k, which wins in word 256 where both land
@@ -149,7 +168,16 @@ module bfe_table_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic word_clk;
+
+  bfe_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (result_valid || mirror),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (result_valid) begin
       fill_addr <= result_word;
       fill_data <= {clamp(result_sin), clamp(result_cos)};

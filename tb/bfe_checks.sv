@@ -63,6 +63,90 @@ module gated_clock_check (
 
 endmodule
 
+// a gate's enable is known in every cycle once the core reset has been released
+module gate_enable_check (
+  input logic clock,
+  input logic enable,
+  input logic test_enable
+);
+
+  bit armed = 1'b0;
+
+  always @(posedge clock) begin
+    if (bfe_tb.dut.core_rst_n_sync !== 1'b1)
+      armed = 1'b1;
+    else if (armed && ((enable ^ enable) !== 1'b0 || (test_enable ^ test_enable) !== 1'b0))
+      bfe_tb.fail($sformatf("%m: gate enable unknown at %0d ns", $time));
+  end
+
+endmodule
+
+// the captured table word is the word of the read that it serves, also when
+// a repeated read left the macro idle
+module table_word_check (
+  input logic        clock,
+  input logic        reset_n,
+  input logic        read_en,
+  input logic [8:0]  read_address,
+  input logic [31:0] captured
+);
+
+  bit         armed = 1'b0;
+  logic [2:0] valid = '0;
+  logic [8:0] address [3];
+
+  always @(posedge clock) begin
+    // the table instance's macro model, found upwards from the bound check
+    if (armed && valid[2] === 1'b1 && captured !== u_sram.g_512x32.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address[2]])
+      bfe_tb.fail($sformatf("%m: table word %h at %0d ns is not the word of address %0d", captured, $time, address[2]));
+    valid = reset_n === 1'b1 ? {valid[1:0], read_en === 1'b1} : '0;
+    address[2] = address[1];
+    address[1] = address[0];
+    address[0] = read_address;
+    if (reset_n === 1'b0) armed = 1'b1;
+  end
+
+endmodule
+
+// table accesses against the read rule: a read is sent only when its word
+// differs from the last word read since the fill, and every such read is sent
+module table_access_check (
+  input logic       clock,
+  input logic       reset_n,
+  input logic       read_en,
+  input logic [8:0] read_address,
+  input logic       fill_en,
+  input logic       enable,
+  input logic       write_enable,
+  input logic       read_enable
+);
+
+  bit         armed = 1'b0;
+  bit         last_valid = 1'b0;
+  logic [8:0] last_address;
+  bit         read_requested = 1'b0;
+  bit         write_requested = 1'b0;
+
+  always @(posedge clock) begin
+    if (armed && reset_n === 1'b1) begin
+      if ((enable === 1'b1 && read_enable === 1'b1 && write_enable === 1'b0) != read_requested)
+        bfe_tb.fail($sformatf("%m: memory read at %0d ns is %0s", $time, read_requested ? "missing" : "without a read request in the cycle before"));
+      if ((enable === 1'b1 && write_enable === 1'b1) != write_requested)
+        bfe_tb.fail($sformatf("%m: memory write at %0d ns is %0s", $time, write_requested ? "missing" : "without a write request in the cycle before"));
+    end
+    read_requested = read_en === 1'b1 && !(last_valid && read_address === last_address);
+    write_requested = fill_en === 1'b1;
+    if (fill_en === 1'b1 || reset_n !== 1'b1)
+      last_valid = 1'b0;
+    else if (read_requested) begin
+      last_valid = 1'b1;
+      last_address = read_address;
+    end
+    if (reset_n === 1'b0) armed = 1'b1;
+  end
+
+endmodule
+
 // units and their requests
 bind bfe_bank memory_access_check u_read_check (
   .clock(clk), .reset_n(rst_n), .read_request(read_en), .write_request(1'b0),
@@ -74,9 +158,13 @@ bind bfe_bank memory_access_check u_write_check (
   .enable(u_sram.write_enable), .write_enable(1'b1), .read_enable(1'b0)
 );
 
-bind bfe_twiddle_table memory_access_check u_access_check (
-  .clock(clk), .reset_n(rst_n), .read_request(read_en), .write_request(fill_en),
+bind bfe_twiddle_table table_access_check u_access_check (
+  .clock(clk), .reset_n(rst_n), .read_en(read_en), .read_address(read_index[8:0]), .fill_en(fill_en),
   .enable(u_sram.enable), .write_enable(u_sram.we), .read_enable(u_sram.read)
+);
+
+bind bfe_twiddle_table table_word_check u_word_check (
+  .clock(clk), .reset_n(rst_n), .read_en(read_en), .read_address(read_index[8:0]), .captured({sin_3, cos_3})
 );
 
 bind bfe_blender memory_access_check u_overlap_low_check (
@@ -116,3 +204,5 @@ bind RM_IHPSG13_1P_64x64_c2_bm_bist memory_pin_check u_pins (
 );
 
 bind sg13g2_slgcp_1 gated_clock_check u_rise_check (.gated_clock(GCLK));
+
+bind sg13g2_slgcp_1 gate_enable_check u_enable_check (.clock(CLK), .enable(GATE), .test_enable(SCE));

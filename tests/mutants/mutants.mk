@@ -9,7 +9,7 @@ FAULT_CASE := +test=seam
 MEMORY_FAULT ?= table_enable
 PROOF_BUDGET_S := 900
 
-.PHONY: bench-internal memory-enable-fault gated-clock-fault beat-count-equivalence beat-count-equivalence-fault
+.PHONY: bench-internal memory-enable-fault gated-clock-fault gate-enable-fault table-word-fault beat-count-equivalence beat-count-equivalence-fault
 
 # $(call mutant_copy,folder,patch): the RTL with one mutant, and its file list for the bench
 define mutant_copy
@@ -46,8 +46,9 @@ bench-internal:
 	echo "$@: $$passed passed, $$failed failed"; \
 	(( failed == 0 && passed > 0 ))
 
-# a memory enable stuck at 1 (table_enable, the sin/cos table of lane 0) or a read enable stuck at 1
-# (overlap_read, the upper overlap half), caught by the memory access rule
+# a memory enable stuck at 1 (table_enable, the sin/cos table of lane 0), a read enable stuck at 1
+# (overlap_read, the upper overlap half) or a table read sent for a repeated word (table_repeat), caught
+# by the memory access rule
 memory-enable-fault:
 	$(call mutant_copy,$(MUTANTS_BUILD)/$@,$(MUTANTS_DIR)/$(MEMORY_FAULT).patch)
 	$(call run_bench_fault,$(MUTANTS_BUILD)/$@,.*: memory ,$(MEMORY_FAULT))
@@ -56,6 +57,16 @@ memory-enable-fault:
 gated-clock-fault:
 	$(call mutant_copy,$(MUTANTS_BUILD)/$@,$(MUTANTS_DIR)/input_gate_clock.patch)
 	$(call run_bench_fault,$(MUTANTS_BUILD)/$@,.*: gated clock rose,an inverted gate clock)
+
+# the read crossbar's gate enabled also by an input sample that no reset clears
+gate-enable-fault:
+	$(call mutant_copy,$(MUTANTS_BUILD)/$@,$(MUTANTS_DIR)/gate_enable.patch)
+	$(call run_bench_fault,$(MUTANTS_BUILD)/$@,.*: gate enable unknown,an enable from an unset register)
+
+# the table capture clocked one cycle early, before the macro's read data
+table-word-fault:
+	$(call mutant_copy,$(MUTANTS_BUILD)/$@,$(MUTANTS_DIR)/table_capture.patch)
+	$(call run_bench_fault,$(MUTANTS_BUILD)/$@,.*: table word,an early table capture)
 
 # $(call prove,folder,script): pass only on ABC's own proof line
 define prove
