@@ -205,6 +205,52 @@ power-sources-check-fault: $(RELEASE_DEF)
 	        echo "power-sources-check-fault: the check failed on the moved feed point, as it must"; exit 1; fi; \
 	    echo "power-sources-check-fault: the check did not report the moved feed point"
 
+# power of a sign-off run split by unit, register group and macro. The Liberty is the flow platform's,
+# which the sign-off power step reads, not the kit's copy.
+POWER_RUN ?= build/signoff/bfe
+POWER_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: power-split power-split-fault
+power-split:
+	@mkdir -p build/power
+	python3 scripts/power_split.py $(POWER_RUN) --liberty $(POWER_LIBERTY) --out build/power/split.txt
+
+# the same on a copy of the run with one instance's power doubled, so that the totals no longer meet power_mw.
+# This target fails when the split reports the difference, and passes otherwise, so that ci can invert it.
+power-split-fault:
+	rm -rf build/power/fault_run && mkdir -p build/power/fault_run/power
+	ln -s $(abspath $(POWER_RUN))/activity $(abspath $(POWER_RUN))/layout $(abspath $(POWER_RUN))/report.json build/power/fault_run/
+	awk -F'\t' -v OFS='\t' '$$2 ~ /^RM_IHPSG13_1P_64x64/ { $$3 *= 2; $$6 = $$3 + $$4 + $$5 } 1' \
+	    $(POWER_RUN)/power/instances.tsv > build/power/fault_run/power/instances.tsv
+	@status=0; python3 scripts/power_split.py build/power/fault_run --liberty $(POWER_LIBERTY) \
+	    --out build/power/fault_run/split.txt > build/power/fault_run/split.log 2>&1 || status=$$?; cat build/power/fault_run/split.log; \
+	    if (( status != 0 )) && grep -q 'differs from the sign-off power_mw' build/power/fault_run/split.log; then \
+	        echo "power-split-fault: the split failed on the changed instance power, as it must"; exit 1; fi; \
+	    echo "power-split-fault: the split did not report the changed instance power"
+
+# load conditions of the wide register groups and memory enables over the bench's steady window, from the
+# workload on the RTL with the internal checks and the duty counters bound in
+DUTY_BUILD := build/power/duty
+DUTY_GROUPS := 92
+DUTY_TEST ?= workload
+
+.PHONY: duty
+duty:
+	@mkdir -p $(DUTY_BUILD)
+	@printf '%s\n' $(CHECK_MODELS) $(RTL_SOURCES) $(BENCH_FILES) tb/bfe_duty.sv > $(DUTY_BUILD)/files.f
+	@status=0; $(call SIMULATE,$(DUTY_BUILD)/files.f,$(BENCH_TOP)) +test=$(DUTY_TEST) > $(DUTY_BUILD)/sim.log 2>&1 || status=$$?; \
+	    if (( status != 0 )) || [[ "$$(grep -E '^BENCH (PASS|FAIL)' $(DUTY_BUILD)/sim.log | tail -n 1)" != "BENCH PASS" ]]; then \
+	        tail -n 20 $(DUTY_BUILD)/sim.log; echo "duty: FAIL, the bench did not pass (exit $$status)"; exit 1; fi
+	@grep -E '^FIGURE steady_(start|end)_ns ' $(DUTY_BUILD)/sim.log > $(DUTY_BUILD)/duty.txt \
+	    || { echo "duty: FAIL, the bench printed no steady window"; exit 1; }
+	@grep -E '^DUTY ' $(DUTY_BUILD)/sim.log >> $(DUTY_BUILD)/duty.txt || true
+	@count=$$(grep -cE '^DUTY [^ ]+ [0-9.]+ [0-9]+/[0-9]+$$' $(DUTY_BUILD)/duty.txt || true); \
+	    if grep -qE '^DUTY [^ ]+ none' $(DUTY_BUILD)/duty.txt || (( count != $(DUTY_GROUPS) )); then \
+	        grep -m 5 -E '^DUTY [^ ]+ none' $(DUTY_BUILD)/duty.txt || true; \
+	        echo "duty: FAIL, $$count of $(DUTY_GROUPS) groups counted over the steady window"; exit 1; fi
+	cp $(DUTY_BUILD)/duty.txt build/power/duty.txt
+	@echo "duty: $(DUTY_GROUPS) groups written to build/power/duty.txt"
+
 # continuous integration
 .PHONY: cases-check ci clean
 cases-check: cases
@@ -213,7 +259,7 @@ cases-check: cases
 
 CI_STEPS := cases-check test-addressing !test-addressing-fault function \
     bench-internal !memory-enable-fault !memory-enable-fault:MEMORY_FAULT=table_repeat !gated-clock-fault \
-    !gate-enable-fault !table-word-fault reset-x !reset-x-fault synth equivalence place \
+    !gate-enable-fault !gate-enable-fault:GATE_FAULT=table_fill_valid !table-word-fault reset-x !reset-x-fault synth equivalence place \
     equivalence:EQ_SOURCE=layout early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
     scan-shift !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault \
     final route-check !route-check-fault equivalence:EQ_SOURCE=final power-sources-check !power-sources-check-fault \
@@ -224,7 +270,7 @@ CI_STEPS := cases-check test-addressing !test-addressing-fault function \
 # from a clean checkout to GDS, the whole sign-off run and the project's own checks on the routed block
 SIGNOFF_STEPS := release floorplan-check route-check power-sources-check clock-slew clock-latency clock-layers \
     reset-x-netlist:NETLIST_STAGE=final scan-shift:NETLIST_STAGE=final echo-latency-netlist:NETLIST_STAGE=final \
-    handoff beat-count-equivalence !beat-count-equivalence-fault signoff-run
+    handoff beat-count-equivalence !beat-count-equivalence-fault signoff-run power-split !power-split-fault
 
 # $(call run_steps,name,steps): each step is a target with an optional make variable after a colon, and a
 # leading ! for a fault target that must fail. Every step runs, and the list fails when one does.

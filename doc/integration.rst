@@ -12,8 +12,8 @@ Its ports, pins, pin order, outline, clock tree, placement and base layers are t
 Views
 -----
 
-``make handoff`` builds every view of the routed block into build/handoff/1.1/, with a MANIFEST that names the release, the command behind each file and its sha256.
-``make handoff RELEASE=1.0`` builds the views of release 1.0 into build/handoff/1.0/.
+``make handoff`` builds every view of the routed block into build/handoff/, with a MANIFEST that names the release, the command behind each file and its sha256.
+The views of an earlier release are built in a checkout of its commit.
 It finishes only when the view checks and the chip trial have passed, and none of the views is committed.
 The layout and the netlist are held to the sign-off run and the equivalence target instead.
 

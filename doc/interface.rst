@@ -419,7 +419,7 @@ A port is accessed only in the cycle after its unit requests that access, and it
      - bank_write_en[b] of the address generator
    * - sin/cos table of lane l
      - twiddle table
-     - table_read[l] of the lane's phase generator
+     - table_read[l] of the lane's phase generator, unless its word (table_index[8:0]) is the one that the table last read since the last fill
      - fill_en of the table fill
    * - overlap store, both halves
      - blender
@@ -430,5 +430,6 @@ A port is accessed only in the cycle after its unit requests that access, and it
      - out_valid in a head beat while the seam table is valid
      - seam_wr_en of the packet decoder
 
+A table read that is not sent to the macro takes the word that the table's capture registers still hold from the last read of that word, so the twiddle is the same as if the macro had been read.
 The read and write requests of a unit never meet in one cycle, so no single-port macro has its read and write enables at 1 together.
 While the core is in reset and during the table fill that follows, the only accesses are the table fill's writes.

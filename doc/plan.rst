@@ -351,22 +351,29 @@ A later change to rtl/ needs a reason from a report, a review or a failing test,
 At the freeze the synthesized design has 76,319 cells (72,355 logic cells), 1.225 mm2 of cell area and 1.326 mm2 of macros.
 At 62 % starting utilization that gives the fixed outline: a core of 2566.08 x 1602.72 um (4.113 mm2, 1.601:1) and a die of 2586.24 x 1625.40 um (4.204 mm2).
 
-Changes after release 1.0
--------------------------
+Releases
+--------
 
-Release 1.0 is commit 7233fb6, and rtl/, tb/, the model and the cases in place stay as released, so that make still rebuilds its database.
-A later change stands as a patch in eco/, which make applies to a copy of those folders in build/eco/src, and it is built as an ECO on the final database of release 1.0.
-``RELEASE=1.0`` on the make command line builds, checks, signs off and hands off release 1.0, and the default is the latest release.
+.. list-table::
+   :header-rows: 1
 
-Release 1.1 changes one outcome: a seam packet of the header alone no longer sets the dropped mark (Interface, section Seam packets).
-In the RTL that is one branch of the packet decoder, the dropped mark's response to a seam header with s_axis_tlast.
-The ECO is made in wiring alone where the new next-state function of the changed register can be reached by tying one input pin of its present logic to a constant.
-The patched RTL is synthesized as the reference, and the plan compares the register's next-state logic in the routed netlist with the resynthesized one.
-It tries every input pin of that logic tied to 0 and to 1, and keeps an edit only when an SMT proof shows the new function at that register and at every other register and port that the edited gate reaches.
-The layout stage takes the edit whose tie cell of the needed value lies closest, moves the pin onto that tie cell's net, and routes the two nets again.
-No cell is added, removed, resized or moved, and the fill stays as it is.
-A change that no single pin can make would need new cells placed beside their loads, which the stage does not attempt.
-The run record Release 1.1 ECO gives the edit, its timing and its checks.
+   * - release
+     - commit
+     - change
+   * - 1.0
+     - 7233fb6
+     - the first signed-off database
+   * - 1.1
+     - 0e20353
+     - a seam packet of the header alone no longer sets the dropped mark, made as a metal-only ECO on the database of release 1.0
+   * - 1.2
+     - this one
+     - clock gates and table read skips from the power report of release 1.1, an earlier clock at the table macros, power recovery at the end of the flow, on a new database with the function of release 1.1
+
+Each release is rebuilt and signed off from its own commit with ``make signoff SIGNOFF_ARGS=--release``.
+Release 1.1's change is part of the sources from release 1.2 on, in the packet decoder, the model and the seam case.
+At release 1.1 it stood as a patch that make applied to a copy of the sources, and an ECO stage tied one input pin of the dropped mark's next-state logic to a tie cell's net, so that no cell moved (run record Release 1.1 ECO).
+That stage and its edit plan remain in commit 0e20353.
 
 Floorplan
 ---------

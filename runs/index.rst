@@ -153,3 +153,12 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      - 0
      - 0
      - 1.586
+   * - :doc:`power_release_1_1`
+     - 0e20353 (layout), 6255039 (RTL)
+     - power split of release 1.1 and enable duties of the workload
+     -
+     -
+     -
+     -
+     -
+     -

@@ -7,6 +7,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 BENCH_TOP := bfe_tb
 FAULT_CASE := +test=seam
 MEMORY_FAULT ?= table_enable
+GATE_FAULT ?= gate_enable
 PROOF_BUDGET_S := 900
 
 .PHONY: bench-internal memory-enable-fault gated-clock-fault gate-enable-fault table-word-fault beat-count-equivalence beat-count-equivalence-fault
@@ -58,10 +59,11 @@ gated-clock-fault:
 	$(call mutant_copy,$(MUTANTS_BUILD)/$@,$(MUTANTS_DIR)/input_gate_clock.patch)
 	$(call run_bench_fault,$(MUTANTS_BUILD)/$@,.*: gated clock rose,an inverted gate clock)
 
-# the read crossbar's gate enabled also by an input sample that no reset clears
+# the read crossbar's gate enabled also by an input sample that no reset clears (gate_enable), or a table
+# fill that leaves the last table word marked valid (table_fill_valid), whose word register no reset clears
 gate-enable-fault:
-	$(call mutant_copy,$(MUTANTS_BUILD)/$@,$(MUTANTS_DIR)/gate_enable.patch)
-	$(call run_bench_fault,$(MUTANTS_BUILD)/$@,.*: gate enable unknown,an enable from an unset register)
+	$(call mutant_copy,$(MUTANTS_BUILD)/$@,$(MUTANTS_DIR)/$(GATE_FAULT).patch)
+	$(call run_bench_fault,$(MUTANTS_BUILD)/$@,.*: gate enable unknown,$(GATE_FAULT))
 
 # the table capture clocked one cycle early, before the macro's read data
 table-word-fault:
