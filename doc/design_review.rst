@@ -184,8 +184,8 @@ The findings below are in the model, the cases and the text.
    * - 25
      - Line 0 marked first, a complete seam packet, line 1, a seam packet of the header alone, line 2. The released model expects line 2 dropped and unblended (m_axis_tuser 0x3082), while the patched RTL blends it (0x0482), so the bench fails on the patched RTL.
      - medium
-     - The patch in eco/ changes the model with the RTL and regenerates the cases from it.
-     - ``make eco-cases-check``; bench on the patched copy
+     - The change alters the model with the RTL, and the cases are generated again from it (release 1.1 as a patch, since release 1.2 in the sources).
+     - ``make cases-check``; the bench
    * - 26
      - No released case holds a seam packet of the header alone, so the bench passes with and without the change, also on a netlist without the ECO's edit.
      - medium
@@ -206,3 +206,37 @@ The findings below are in the model, the cases and the text.
      - low
      - No RTL change can tell a cut packet from a whole one after a reset. The text states the exception and advises s_axis_tuser at 0 after a packet's first beat.
      - Interface, section Resets; simulated in the review only
+
+Power changes of release 1.2
+----------------------------
+
+The clock gates and the table read skip of release 1.2 were reviewed against the specification and the plan by reading the RTL and by simulation.
+The clock gating faults were worked through every gate: an enable that misses the first or last cycle of its group, a gated register that a reset or a mode change must clear, scan shift through gated flops, enable timing and unknown enables, and macro read data used after its enable has dropped.
+The release 1.1 RTL and the changed RTL ran side by side on the sign-off cases and on random traffic with core resets (7.2 million cycles at four lanes and two), and every port output matched in every cycle.
+No functional fault was found, and the findings below are in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 30
+     - Case seam, lane 0: table_read[0] is 1 with table index 310, the word of the table's last read, and the macro enable stays 0 in the next cycle. The table row of the section Memory access named table_read[l] alone as the read request, so a requested read made no access, and the new access check held the design to a rule that the text did not state.
+     - low
+     - The row names the skip, and a sentence says that a skipped read takes the word that the capture registers still hold.
+     - Interface, section Memory access; ``make bench-internal`` (table access and table word checks), ``make memory-enable-fault MEMORY_FAULT=table_repeat``, ``make table-word-fault``
+   * - 31
+     - The plan's section on the sin/cos table did not describe the kept word or the skipped read.
+     - low
+     - The plan's section Power states both.
+     - Plan, section Power
+   * - 32
+     - The table fill's gate is enabled by the synchronized core reset as well as by the rotation, so that simulations that start in reset clock in the reset values. That adds a load to the reset net, whose recovery paths are among the slowest at the slow corner.
+     - low
+     - None needed in the RTL. The enable is a setup path of the gate and is timed with the rest.
+     - sign-off slack
+

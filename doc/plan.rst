@@ -471,6 +471,69 @@ Pins follow the data flow: the input stream, the clock and reset of the core and
 Input and output samples are ordered by lane, and echo bit i stands at the same height on both edges.
 The pin order is written by the floorplan stage (build/flow/pin_order.txt) and handed over with the block.
 
+Power
+-----
+
+Release 1.1 took 193.1 mW at the typical corner over the workload window of the sign-off bench (run record Power of release 1.1).
+The eight banks took 50.9 mW, the registers 72.7 mW, of which about 39.9 mW at their clock pins, combinational cells 32.4 mW, the clock tree 18.0 mW and the four tables 17.5 mW.
+The banks were enabled in 83 % of the cycles, which is exactly the share of cycles in which a pass reads or writes them, so they offer nothing.
+The tables were read in every cycle in which a lane works (97 %), although 39 % of the reads fetched the word that the same table had read in the cycle before.
+Many wide register groups were clocked in every cycle while they carry data only in a few, and their data inputs followed the lanes' results, so the registers behind them toggled as well.
+
+Release 1.2 targets 173.7 mW, 10 % below release 1.1, with no setup margin given up and no cycle added.
+Each change below cites the line of the release 1.1 report that it reduces, with its estimated saving.
+A gate's saving is the clock-pin power of its group times the share of cycles in which the group does not load, and a table's saving is the read energy times the share of reads that are skipped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 10 30
+
+   * - change
+     - report line
+     - load duty
+     - estimated saving
+   * - blender stages gated by the beat in each stage, and the weighting stages by head beats alone
+     - u_blender registers, 8.96 mW at the clock pins and 5.25 mW of data
+     - 6.9 %, 0.4 %
+     - 7.8 mW at the clock pins and up to 4.0 mW of data
+   * - output buffer entries no longer see the blender's output change outside a beat
+     - u_stream_out register data, 5.45 mW
+     - 6.9 %
+     - most of 5.45 mW (estimate)
+   * - table reads skipped when the word is the one that the table last read
+     - tables, 17.46 mW at a read duty of 0.968
+     - 39.3 % of reads skipped
+     - 6.8 mW
+   * - phase generator start states and recurrence gated
+     - u_phase registers, 3.65 mW at the clock pins
+     - 0.1 %, 20.7 %
+     - 3.3 mW
+   * - read crossbar delay line gated while no load is in it
+     - u_read_crossbar load_sample, 2.27 mW at the clock pins
+     - 6.9 %
+     - 2.1 mW
+   * - table fill registers, table write data and the start state bus gated
+     - u_table_fill 1.35 mW, macro_wdata 0.69 mW, prep 0.4 mW
+     - 0 % in the window
+     - 2.4 mW
+   * - lane stages gated by the operation, the sum path, second operand and second result by butterflies
+     - g_lane registers, 12.49 mW at the clock pins
+     - 96.8 %, 76.0 %
+     - 1.2 mW
+
+The estimates add up to about 31 mW, less the new gates' own power, against the 19.4 mW that the target needs.
+The echo stages stay on their free clock, because the echo bus timing of the neighbours is fixed.
+The port registers of both streams stay on the free clock too, so that their clock arrival stays that of the tree's other sinks.
+No operand isolation was added, because the multipliers' inputs are registers that the gates already hold in idle cycles.
+
+Every gate is a bfe_clock_gate with scan_en as its test enable, so every gated register is clocked in each shift cycle.
+A gate's enable is the load condition of the cycle before the edge, taken from registers that the core reset clears, so no enable is unknown after a reset (bound check gate_enable_check).
+The gated registers hold no state that a reset must clear: each is read only behind a valid bit that the reset clears.
+
+A sin/cos table remembers the word of its last read since the last fill.
+A read of the same word is not sent to the macro, the capture registers keep the word, and only the quadrant moves on through the pipeline, so the twiddle is the same as with a read.
+The fill and the core reset forget the remembered word.
+
 Power grid
 ----------
 
