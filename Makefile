@@ -131,6 +131,7 @@ OPENROAD := openroad
 -include flow/handoff.mk
 -include tests/checks/checks.mk
 -include tests/mutants/mutants.mk
+-include tests/compare/compare.mk
 
 # equivalence of a netlist with the RTL
 EQ_SOURCE ?= synth
@@ -268,7 +269,7 @@ CI_STEPS := cases-check test-addressing !test-addressing-fault function \
     !handoff-sdc-check-fault
 
 # from a clean checkout to GDS, the whole sign-off run and the project's own checks on the routed block
-SIGNOFF_STEPS := release floorplan-check route-check power-sources-check clock-slew clock-latency clock-layers \
+SIGNOFF_STEPS := release-compare !release-compare-fault release floorplan-check route-check power-sources-check clock-slew clock-latency clock-layers \
     reset-x-netlist:NETLIST_STAGE=final scan-shift:NETLIST_STAGE=final echo-latency-netlist:NETLIST_STAGE=final \
     handoff beat-count-equivalence !beat-count-equivalence-fault signoff-run power-split !power-split-fault
 
@@ -298,4 +299,4 @@ signoff:
 
 clean:
 	rm -rf $(GRADE_DIR) $(SYNTH_DIR) build/eq build/signoff $(FLOW_DIR) build/clock_checks build/handoff build/checks \
-	    build/power build/chip_trial build/mutants
+	    build/power build/chip_trial build/mutants build/compare
