@@ -37,3 +37,16 @@ proc wiring_faults {} {
 proc route_global_on_tracks {report} {
   global_route -keep_to_tracks -allow_congestion -verbose -congestion_report_file $report
 }
+
+# a trial of changes that can be taken back with their wiring, parasitics and constraints
+proc begin_layout_trial {} {
+  begin_trial
+}
+
+proc end_layout_trial {keep} {
+  if {$keep} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}
