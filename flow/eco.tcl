@@ -106,44 +106,16 @@ proc misses {result targets} {
   return $found
 }
 
-# timing and limits on extracted wires
-extract_parasitics -ext_model_file $rules -for_timing
-set before [measure $block $targets]
-set left [misses $before $targets]
-if {[llength $left] == 0} {
-  puts "eco: nothing to repair"
-} else {
-  puts "eco: repairing [join $left {, }]"
-  remove_fillers
-}
-
-# repair rounds
-# estimates for the changed nets are off once they are routed, so what is left after extraction gets a
-# further round. In one trial a buffer that hold repair turned into a delay cell drove 0.1 pF of wire into
-# a memory address pin, with 0.94 ns of slew against 0.6.
-set rounds 0
-while {[llength $left] > 0 && $rounds < 3} {
-  incr rounds
-  global_route -start_incremental
+proc cell_places {block} {
   set cells [dict create]
   foreach inst [$block getInsts] {
     dict set cells [$inst getName] [cell_place $inst]
   }
-  set pins_before [net_pins $block]
+  return $cells
+}
 
-  # repairs, each only where the timer still shows a miss
-  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-      + [sta::max_fanout_violation_count] > 0} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  }
-  if {[worst_slack max] < [dict get $targets setup]} {
-    repair_timing -setup -setup_margin [dict get $targets setup]
-  }
-  if {[worst_slack min] < [dict get $targets hold]} {
-    repair_hold_missed [dict get $targets hold]
-  }
-
-  # legalize new and resized cells only
+# legalize new and resized cells only
+proc legalize_changed {block cells} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -158,8 +130,10 @@ while {[llength $left] > 0 && $rounds < 3} {
     $inst setPlacementStatus PLACED
   }
   check_placement
+}
 
-  # wires of nets whose pins changed or moved
+# wires of nets whose pins changed or moved, as {changed nets, removed wires}
+proc clear_changed_wires {block pins_before} {
   set changed 0
   set cleared 0
   dict for {name terms} [net_pins $block] {
@@ -173,19 +147,265 @@ while {[llength $left] > 0 && $rounds < 3} {
       incr cleared
     }
   }
-  puts "eco: round $rounds changed $changed nets, removed $cleared wires"
+  return [list $changed $cleared]
+}
 
-  # a repair that is taken back still leaves its nets without wires, so the router runs in every round
+# the router on the cleared nets, then antennas of the new wires
+proc route_changed {reports} {
   global_route -end_incremental
   detailed_route -output_drc $reports/10_eco.drc.rpt -verbose 1
-
-  # antennas of the new wires
   set antennas [check_antennas -report_file $reports/10_eco.antenna.rpt]
   for {set repairs 0} {$antennas > 0 && $repairs < 3} {incr repairs} {
-    repair_antennas $antenna_diode
+    repair_antennas $::antenna_diode
     detailed_route -output_drc $reports/10_eco.drc.rpt -verbose 1
     set antennas [check_antennas -report_file $reports/10_eco.antenna.rpt]
   }
+}
+
+# power figures for the power recovery: slack, cell area and report_power's total at the slow corner
+proc power_figures {block} {
+  set figures [dict create]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    dict set figures "$corner setup wns (ns)" [expr {1e9 * [sta::worst_slack_scene $scene max]}]
+    dict set figures "$corner setup tns (ns)" [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]
+    dict set figures "$corner hold wns (ns)" [expr {1e9 * [sta::worst_slack_scene $scene min]}]
+  }
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni $::env(FILL_CELLS)} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  dict set figures "cell area (um2)" [expr {$area / [$block getDbUnitsPerMicron] ** 2}]
+  with_output_to_variable text {
+    report_power -corner slow -format json -digits 4
+  }
+  regexp {"Total": \{[^\}]*"total": ([-+.e0-9]+)} $text -> total
+  dict set figures "power at default activity (mW)" [expr {1e3 * $total}]
+  return $figures
+}
+
+# clock tree cells and nets
+proc clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_above {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [clock_pin [$driver getInst]] eq "NULL"} {
+    return NULL
+  }
+  return [[clock_pin [$driver getInst]] getNet]
+}
+
+# from a cell to the nearest other cell on a net, in um
+proc reach {inst net} {
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [[$iterm getInst] getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+  }
+  return [expr {double($nearest) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+# latest and earliest clock arrival at the registers and macros of core_clk, at the slow corner
+proc clock_arrivals {block} {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          lappend arrivals [arrival $iterm]
+        }
+      }
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# timing and limits on extracted wires
+extract_parasitics -ext_model_file $rules -for_timing
+remove_fillers
+
+# table macro clocks
+# A table's read takes most of the cycle and goes to capture registers that the tree clocks earlier than
+# the macro. On routed wires a table's clock arrived up to 0.4 ns after the tree's earliest register, while
+# the tree's own estimate before routing put it within 0.01 ns, so the step works here. The buffer that
+# drives a table's clock pin is fed from a net higher up its branch, the lowest one whose arrival brings
+# the pin to within table_clock_tolerance of the earliest register arrival, on nets that pass within
+# macro_clock_reach of the buffer. The nets are routed again, and where the result widens the tree's
+# spread beyond table_clock_spread, the step is taken back with its wiring.
+lassign [clock_arrivals $block] earliest latest
+puts [format "eco: core_clk arrivals %.3f to %.3f ns before the table clocks" $earliest $latest]
+begin_layout_trial
+global_route -start_incremental
+set cells [cell_places $block]
+set pins_before [net_pins $block]
+set table_arrivals [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $table_master} {
+    continue
+  }
+  set pin [clock_pin $inst]
+  set before_arrival [arrival $pin]
+  dict set table_arrivals [$inst getName] $before_arrival
+  if {$before_arrival - $earliest <= $table_clock_tolerance} {
+    continue
+  }
+  set buffer [[net_driver [$pin getNet]] getInst]
+  set input [clock_pin $buffer]
+  set below [expr {$before_arrival - [arrival $input]}]
+  set net [net_above [$input getNet]]
+  while {$net ne "NULL" && [net_driver $net] ne "NULL"} {
+    set source [arrival [net_driver $net]]
+    if {$source + $below <= $earliest + $table_clock_tolerance && [reach $buffer $net] <= $macro_clock_reach} {
+      break
+    }
+    set net [net_above $net]
+  }
+  if {$net eq "NULL" || [net_driver $net] eq "NULL"} {
+    puts "eco: table clock of [$inst getName] has no earlier net within reach"
+    continue
+  }
+  set old [$input getNet]
+  $input disconnect
+  $input connect $net
+  puts [format "eco: table clock of %s at %.3f ns, fed from %s at %.3f ns, %.1f um from its buffer" \
+    [$inst getName] $before_arrival [$net getName] $source [reach $buffer $net]]
+  if {[llength [$old getITerms]] == 1} {
+    odb::dbInst_destroy [[net_driver $old] getInst]
+    odb::dbNet_destroy $old
+  }
+}
+legalize_changed $block $cells
+lassign [clear_changed_wires $block $pins_before] changed cleared
+route_changed $reports
+extract_parasitics -ext_model_file $rules -for_timing
+lassign [clock_arrivals $block] new_earliest new_latest
+dict for {name value} $table_arrivals {
+  puts [format "eco: table clock of %s from %.3f to %.3f ns" $name $value [arrival [clock_pin [$block findInst $name]]]]
+}
+puts [format "eco: core_clk arrivals %.3f to %.3f ns after the table clocks, %d nets routed again" \
+  $new_earliest $new_latest $changed]
+if {$new_latest - $new_earliest > $table_clock_spread} {
+  puts [format "eco: table clocks taken back, spread %.3f ns over %.3f ns" [expr {$new_latest - $new_earliest}] \
+    $table_clock_spread]
+  end_layout_trial 0
+} else {
+  end_layout_trial 1
+}
+
+set before [measure $block $targets]
+set power_before [power_figures $block]
+
+# power recovery
+# cells on paths with setup slack to spare are made smaller, down to power_setup_margin above the worst
+# slack at the slow corner, and the touched nets are routed again. Where the routed and extracted result
+# has a worse slack at the slow corner than before, the step is taken back with its wiring. The repair
+# rounds then repair hold at both corners where the smaller cells broke it. report_power has no activity
+# of the workload here, only its default ones, so its totals only indicate the change.
+set power_margin [expr {[dict get $power_before "slow setup wns (ns)"] + $power_setup_margin}]
+puts [format "eco: power recovery on %d %% of the paths with slack over %.3f ns" $power_recovery_paths \
+  $power_margin]
+begin_layout_trial
+global_route -start_incremental
+set cells [cell_places $block]
+set pins_before [net_pins $block]
+repair_timing -recover_power $power_recovery_paths -setup_margin $power_margin
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+legalize_changed $block $cells
+lassign [clear_changed_wires $block $pins_before] changed cleared
+puts "eco: power recovery resized $resized cells, changed $changed nets, removed $cleared wires"
+route_changed $reports
+extract_parasitics -ext_model_file $rules -for_timing
+set power_tried [power_figures $block]
+foreach row [dict keys $power_tried] {
+  puts [format "eco: power recovery tried %-32s %12.3f %12.3f" $row [dict get $power_before $row] \
+    [dict get $power_tried $row]]
+}
+set power_wns [dict get $power_tried "slow setup wns (ns)"]
+if {$power_wns < [dict get $power_before "slow setup wns (ns)"]} {
+  puts [format "eco: power recovery taken back, slow setup wns %.3f ns against %.3f ns before" $power_wns \
+    [dict get $power_before "slow setup wns (ns)"]]
+  end_layout_trial 0
+  set resized 0
+} else {
+  end_layout_trial 1
+}
+
+set left [misses [measure $block $targets] $targets]
+if {[llength $left] == 0} {
+  puts "eco: nothing to repair"
+} else {
+  puts "eco: repairing [join $left {, }]"
+}
+
+# repair rounds
+# estimates for the changed nets are off once they are routed, so what is left after extraction gets a
+# further round. In one trial a buffer that hold repair turned into a delay cell drove 0.1 pF of wire into
+# a memory address pin, with 0.94 ns of slew against 0.6.
+set rounds 0
+while {[llength $left] > 0 && $rounds < 3} {
+  incr rounds
+  global_route -start_incremental
+  set cells [cell_places $block]
+  set pins_before [net_pins $block]
+
+  # repairs, each only where the timer still shows a miss
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+      + [sta::max_fanout_violation_count] > 0} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  }
+  if {[worst_slack max] < [dict get $targets setup]} {
+    repair_timing -setup -setup_margin [dict get $targets setup]
+  }
+  if {[worst_slack min] < [dict get $targets hold]} {
+    repair_hold_missed [dict get $targets hold]
+  }
+
+  legalize_changed $block $cells
+  lassign [clear_changed_wires $block $pins_before] changed cleared
+  puts "eco: round $rounds changed $changed nets, removed $cleared wires"
+
+  # a repair that is taken back still leaves its nets without wires, so the router runs in every round
+  route_changed $reports
 
   if {$changed == 0} {
     break
@@ -195,10 +415,8 @@ while {[llength $left] > 0 && $rounds < 3} {
   puts "eco: round $rounds left [expr {[llength $left] > 0 ? [join $left {, }] : {nothing to repair}}]"
 }
 
-if {$rounds > 0} {
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-}
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 # clock trunk pieces narrower than the trunk rule
 # Where a trunk steps between Metal5 tracks beside the rail via stack under a TopMetal1 strap, the router
@@ -391,10 +609,11 @@ foreach line [split $text \n] {
 puts "unconstrained endpoints: $unconstrained"
 
 # before and after
-set columns [list before $before]
-if {$rounds > 0 || $trunk_rounds > 0} {
-  extract_parasitics -ext_model_file $rules -for_timing
-  lappend columns after [measure $block $targets]
+extract_parasitics -ext_model_file $rules -for_timing
+set columns [list before $before after [measure $block $targets]]
+set power_after [power_figures $block]
+foreach {row value} $power_before {
+  puts [format "eco: power recovery %-32s %12.3f %12.3f" $row $value [dict get $power_after $row]]
 }
 set out [open $reports/10_eco.rpt w]
 if {$rounds == 0} {
@@ -421,6 +640,11 @@ puts $out [format "%-36s%12d" "router violations after fill" $markers]
 puts $out [format "%-36s%12d" "wiring faults" $faults]
 puts $out [format "%-36s%12d" "supply faults" $supply_faults]
 puts $out [format "%-36s%12d" "unconstrained endpoints" $unconstrained]
+puts $out [format "power recovery: %d cells resized, setup margin %.3f ns; figures before it and at the end" \
+  $resized $power_margin]
+dict for {row value} $power_before {
+  puts $out [format "%-36s%12.3f%12.3f" $row $value [dict get $power_after $row]]
+}
 close $out
 
 stage_report final

@@ -25,7 +25,7 @@ proc micron {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# core area = (cell area + macro area) / utilization, width = aspect x height
+# areas, for the utilization that the outline gives
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -36,9 +36,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $width * $height}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
-set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
+set core_width $core_width_fixed
+set core_height $core_height_fixed
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -1,6 +1,10 @@
 # floorplan
 set core_utilization 62.0
 set core_aspect 1.6
+# the outline fixed at RTL freeze: the synthesized cell area and the macro area at 62 %, 1.6:1, on the site
+# and row grid. Later releases keep it, so that the pins, macros and grid stay where they are.
+set core_width_fixed 2566.08
+set core_height_fixed 1602.72
 set core_margin_x 10.08
 set core_margin_y 11.34
 set edge_strip 40.0
@@ -84,6 +88,13 @@ set cts_max_skew 0.1
 set cts_sink_slew 0.2
 set clock_slew_limit 0.5
 set clock_gate_master sg13g2_slgcp_1
+# after routing, a table macro's clock is brought to within this much of the tree's earliest register
+# arrival at the slow corner, from nets within this many um of the macro's clock buffer, as long as the
+# tree's spread stays within this bound, 0.1 ns inside the specification's skew of 0.6 ns. A feed 418 um off
+# took its trunk round the lower east table through the edge strip and overflowed global routing there.
+set table_clock_tolerance 0.05
+set macro_clock_reach 300.0
+set table_clock_spread 0.5
 set tie_cells {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 set tie_group_size 8
 set tie_group_span 40.0
@@ -106,3 +117,8 @@ set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 # detailed route
 set route_threads 8
 set antenna_diode sg13g2_antennanp
+
+# power recovery after routing: the share of the paths with setup slack to spare whose cells are made
+# smaller, and how far above the worst setup slack before the step they stop
+set power_recovery_paths 100
+set power_setup_margin 0.05

@@ -1,6 +1,71 @@
 Coverage and mutants
 ====================
 
+Release 1.2
+-----------
+
+The clock gates and the table read skip of release 1.2 changed the RTL, so the command drew new mutants.
+``make function`` ran ``signoff run signoff/bfe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function`` on commit cf65b1b (mutants in 407 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bar
+     - result
+   * - line coverage
+     - 90 %
+     - 100 %, 917 of 917
+   * - branch coverage
+     - 90 %
+     - 98.3 %, 296 of 301
+   * - mutants over all modules
+     - 26 of 30
+     - 29 caught, 3 others proved equivalent, 1 set aside
+   * - mutants in control logic
+     - 14 of 20
+     - 17 caught
+   * - survivors
+     -
+     - 15, 94, 98, 106
+
+Mutants 15, 94 and 98 are those that survived release 1.0 as 12, 94 and 98, with the same change.
+Mutant 15 inverts the clock of input buffer entry 0's gate, and mutant 94 holds the read enable of the upper overlap half at 1.
+Both are caught by the internal checks in the simulator (``make gated-clock-fault`` and ``make memory-enable-fault MEMORY_FAULT=overlap_read``), and 98 is proved equivalent by ``make beat-count-equivalence``, as the sections below describe.
+
+Mutant 106 is new.
+It sets the twiddle table's record of its last word valid during the table fill instead of clearing it.
+The first read after the fill is then compared with a word register that no reset clears, and the mutant survived the sign-off bench, whose runs in two states kept every output right.
+In the simulator's four states the comparison is unknown, so the gate enable of the table's address register is unknown, and the bound check of gate enables stops the bench (``gate enable unknown at 43852 ns``).
+``make gate-enable-fault GATE_FAULT=table_fill_valid`` applies the mutant as tests/mutants/table_fill_valid.patch and must fail that way, and CI runs it.
+
+The new internal checks each have a fault target that must fail in CI:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - target
+     - result
+     - check
+   * - ``memory-enable-fault MEMORY_FAULT=table_repeat``
+     - ``BENCH FAIL case seam: bfe_tb.dut.g_table[3].u_table.u_access_check: memory read at 44060 ns is without a read request in the cycle before``
+     - table access rule with the skip
+   * - ``gate-enable-fault``
+     - ``BENCH FAIL case seam: bfe_tb.dut.u_read_crossbar.u_load_gate.u_cell.u_enable_check: gate enable unknown at 52 ns``
+     - gate enables known after reset
+   * - ``gate-enable-fault GATE_FAULT=table_fill_valid``
+     - ``BENCH FAIL case seam: bfe_tb.dut.g_table[0].u_table.u_address_gate.u_cell.u_enable_check: gate enable unknown at 43852 ns``
+     - gate enables known after reset
+   * - ``table-word-fault``
+     - ``BENCH FAIL case seam: bfe_tb.dut.g_table[3].u_table.u_word_check: table word 3b4c716f at 44068 ns is not the word of address 200``
+     - captured table word
+
+``make bench-internal`` passed all twelve runs with the new checks bound (2 min 12 s).
+
+Release 1.0
+-----------
+
 The sign-off command's coverage and mutant checks were run again as ``signoff run signoff/bfe.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mutants_dev`` (run mutants_dev, four cores, mutants in 511 s).
 It ran on commit 10c8032 with uncommitted changes in the working tree: the bench (tb/bfe_tb.sv, tb/bfe_checks.sv), the mutant targets in tests/mutants/ and the interface specification's section Memory access.
 The RTL is the frozen one, so the command drew the same mutants as in the earlier run on commit e6d3daf.
@@ -40,7 +105,7 @@ The RTL is the frozen one, so the command drew the same mutants as in the earlie
      - 98
 
 Cause and fix
--------------
+~~~~~~~~~~~~~
 
 None of the four survivors changes what a port shows in a zero-delay simulation, so a bench that watches only the ports cannot catch them.
 Three of them can be seen inside the design: an enable at a macro's pins, and the edge on which a gated clock rises.
@@ -65,7 +130,7 @@ It caught 12, 94 and 109, each first in test=reset_both, but failed the design c
 The internal checks run in the project's own targets instead, in the simulator, with the sign-off bench's twelve runs.
 
 Former survivors
-----------------
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +157,7 @@ seam_wr_addr has no reader in bfe but the blender, so the two parts together giv
 A proof over the whole of bfe was not tried, and the sign-off command's own proof of 98 was undecided in both runs.
 
 Own targets
------------
+~~~~~~~~~~~
 
 Each target runs from ``tests/mutants/mutants.mk`` and writes under build/mutants/.
 The bench faults apply a mutant as a patch to a copy of rtl/ and run the seam case alone.
@@ -130,7 +195,7 @@ The sign-off bench keeps its figures: 57,444 cycles and a line interval of 7,408
 Its Verilator build executes 1,670,392,323 instructions in test=workload against 1,670,392,452 before (callgrind), and 1,722,901,607 with the internal checks bound, 3.1 % more.
 
 Not checked
------------
+~~~~~~~~~~~
 
 * The gate-level runs of the sign-off command were not run with the changed bench, whose only change for them is the time stamp of the core_clk rise.
 * The pin checks have no bind for the bank macro of the two-lane build, so with ``LANES=2`` only the request check covers the banks.
