@@ -276,6 +276,17 @@ Where a trunk steps between Metal5 tracks beside a strap's rail via stack, the r
 The ECO stage finds such pieces away from the pins, closes each to routing on its layer and routes the net again until none is left (run record Clock trunk step beside a strap's via stack).
 The constraints are read again once the tree is built, with propagated clocks, so that the port budgets count from the real clock arrival, and timing is then repaired.
 
+Every register keeps its cell and place once the tree is built (do-not-touch), because timing repair after the tree upsized registers in the bank channels, the legalizer moved them up to 110 um from their leaf buffers, and they became the tree's latest sinks by 0.2 ns with a clock transition of 0.41 ns at the typical corner.
+The clock gates are placed by the placer with their enable logic, and the tree builds a branch from each gate to its registers.
+Moving every gate to the centre of its registers before the tree was tried: global routing then overflowed by 10 tracks, because each gate's enable net grew by about 200 um, and on the release 1.1 netlist the tree's spread rose from 0.18 to 0.76 ns.
+
+A sin/cos table's read takes 7.1 ns of the 8.0 ns cycle at the slow corner with the late derates, and its data goes straight into capture registers at the macro pins.
+Those registers now hang below the table's capture gate, whose branch the tree builds shallower than the macro's, and on routed wires the table's clock arrived up to 0.25 ns after the earliest register of the tree, which left table 0's read at +0.077 ns in a sign-off trial.
+After routing, the ECO stage therefore feeds the buffer at each table's clock pin from a net higher up its branch: the lowest net whose arrival brings the pin to within 0.05 ns of the tree's earliest register arrival at the slow corner, among nets that pass within 300 um of that buffer, and the few nets that this touches are routed again.
+The step is taken back if the tree's spread of late arrivals then exceeds 0.5 ns, 0.1 ns inside the specification's skew of 0.6 ns.
+An earlier macro clock costs setup slack at the table's address and data inputs, which have several nanoseconds to spare, and helps their hold.
+The figures of the release layout are in the run record Release 1.2.
+
 The layout stages repair toward margins that cover the difference between their own timing and sign-off's.
 Setup is repaired to 0.2 ns, because sign-off read a reset recovery 0.23 ns and a bank read 0.18 ns below the layout stages' figures, both on long wires at the slow corner.
 Hold is repaired to 0.1 ns at the slow and fast corners, and to 0.15 ns at the macro inputs and the input port registers, whose clock pins take 0.1 ns of hold uncertainty in the layout stages alone.

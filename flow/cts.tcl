@@ -120,6 +120,19 @@ foreach net [$block getNets] {
 route_on_layers $clock_layers $trunk_nets
 puts "trunk nets: [llength $trunk_nets] on $clock_layers with $trunk_rule"
 
+# registers keep their cell and place from here on
+# After the tree, timing repair upsized registers in the bank channels, and the legalizer moved them up to
+# 110 um from their leaf buffers, which made them the tree's latest sinks by 0.2 ns.
+set kept 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "registers kept: $kept"
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -111,8 +111,9 @@ set cap_margin 15
 # global route
 # capacity held back on each layer, which the plan derives: 0.1 everywhere for later ECOs, 0.2 more on
 # Metal2 and Metal3 for the pin access that global routing does not count, and 0.05 more on Metal4 and
-# Metal5 for the clock trunks at twice the width and spacing
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# Metal5 for the clock trunks at twice the width and spacing. Metal3 keeps only 0.05 for ECOs, since
+# release 1.2 came out one track over on one Metal3 edge at the mouth of the east bank channel with 0.3.
+set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 
 # detailed route
 set route_threads 8
@@ -121,4 +122,4 @@ set antenna_diode sg13g2_antennanp
 # power recovery after routing: the share of the paths with setup slack to spare whose cells are made
 # smaller, and how far above the worst setup slack before the step they stop
 set power_recovery_paths 100
-set power_setup_margin 0.05
+set power_setup_margin 0.15
