@@ -3,11 +3,9 @@ Integration notes
 
 ``bfe`` is handed over as one flat hard block on IHP SG13G2, with 605 signal pins on its four edges and its supplies VDD and VSS on TopMetal1 straps.
 The chip carries two engines, one per polarization channel, and the second reuses this database unchanged.
-The figures below come from the routed layout of release 1.0, which the flow of commit 619d55d builds, and each table or sentence names its run.
-The views, the checks and the chip-level trial ran with ``make handoff``, ``make clock-slew`` and ``make clock-latency``, and slack and IR drop come from the whole sign-off run that wrote runs/signoff.csv.
-
-Release 1.1 is the database of release 1.0 with a metal-only change: one input pin of the packet decoder moves onto a tie cell's net, and two nets are routed again (run record Release 1.1 ECO).
-Its ports, pins, pin order, outline, clock tree, placement and base layers are those of release 1.0, as the sign-off run's frozen check shows, so every boundary figure below holds for both releases.
+The figures below come from the routed layout of release 1.2, which the flow of this commit builds, and each table or sentence names its run.
+Release 1.2 keeps the outline, the pins and their order, the macro places and the power grid of releases 1.0 and 1.1, so the abstract's boundary is unchanged, while its clock tree, placement and wiring are new.
+Its function at the ports is that of release 1.1 (run record Release 1.2).
 
 Views
 -----
@@ -233,37 +231,38 @@ Each has its own tree inside the block, so the chip's tree ends at the block's c
      - spread (ns)
    * - core_clk
      - slow
-     - 1.788
-     - 1.969
-     - 0.181
+     - 1.783
+     - 2.208
+     - 0.425
    * - core_clk
      - typical
-     - 1.147
-     - 1.258
-     - 0.110
+     - 1.144
+     - 1.400
+     - 0.257
    * - core_clk
      - fast
-     - 0.776
-     - 0.849
-     - 0.073
+     - 0.755
+     - 0.924
+     - 0.169
    * - echo_clk
      - slow
-     - 1.253
-     - 1.396
-     - 0.143
+     - 1.207
+     - 1.350
+     - 0.144
    * - echo_clk
      - typical
-     - 0.810
-     - 0.912
-     - 0.103
+     - 0.793
+     - 0.885
+     - 0.092
    * - echo_clk
      - fast
-     - 0.552
-     - 0.629
-     - 0.077
+     - 0.549
+     - 0.610
+     - 0.061
 
 Shift mode reads the same figures, because it uses the same trees.
-The worst clock transition is 0.275 ns on core_clk and 0.397 ns on echo_clk, both at the slow corner (make clock-slew).
+The worst clock transition is 0.330 ns on core_clk and 0.385 ns on echo_clk, both at the slow corner (make clock-slew).
+The table macros' clock pins are fed from higher up the tree than their neighbours (plan, section Clock trees), so a table's clock is among the earliest of the block.
 
 Resets
 ------
