@@ -533,6 +533,7 @@ A gate's saving is the clock-pin power of its group times the share of cycles in
      - 1.2 mW
 
 The estimates add up to about 31 mW, less the new gates' own power, against the 19.4 mW that the target needs.
+The release layout took 149.4 mW in the sign-off power check, 43.7 mW below release 1.1, with the blender and the output buffer down from 25.0 to 3.0 mW and the tables from 20.8 to 13.4 mW (run record Release 1.2).
 The echo stages stay on their free clock, because the echo bus timing of the neighbours is fixed.
 The port registers of both streams stay on the free clock too, so that their clock arrival stays that of the tree's other sinks.
 No operand isolation was added, because the multipliers' inputs are registers that the gates already hold in idle cycles.

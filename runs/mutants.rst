@@ -31,7 +31,13 @@ The clock gates and the table read skip of release 1.2 changed the RTL, so the c
 
 Mutants 15, 94 and 98 are those that survived release 1.0 as 12, 94 and 98, with the same change.
 Mutant 15 inverts the clock of input buffer entry 0's gate, and mutant 94 holds the read enable of the upper overlap half at 1.
-Both are caught by the internal checks in the simulator (``make gated-clock-fault`` and ``make memory-enable-fault MEMORY_FAULT=overlap_read``), and 98 is proved equivalent by ``make beat-count-equivalence``, as the sections below describe.
+Both are caught by the internal checks in the simulator (``make gated-clock-fault`` and ``make memory-enable-fault MEMORY_FAULT=overlap_read``), as the sections below describe.
+
+Mutant 98's proof (``make beat-count-equivalence``) has two halves, the packet decoder and the blender.
+The decoder half is proved on release 1.2 (``Property proved``, 58 s).
+The blender half needed the new clock gates: its script now models each gate as its latch and AND and turns the clocks into logic of one global step, and with that ABC's pdr reached frame 13 without a decision in its 900 s budget.
+The half is therefore undecided, so the target and its fault target fail, and both stand in signoff/pending.
+An earlier try that cut the gated registers at their pins was not sound as written, because the cut did not take the registers out, and it found a difference in frame 0.
 
 Mutant 106 is new.
 It sets the twiddle table's record of its last word valid during the table fill instead of clearing it.

@@ -2,6 +2,7 @@
 module `VIEW (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         test_mode,
 
   input  logic         line_start,
@@ -36,6 +37,7 @@ module `VIEW (
   bfe_blender u_blender (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .test_mode    (test_mode),
     .line_start   (line_start),
     .out_valid    (out_valid),

@@ -86,7 +86,7 @@ define proof_inputs
 	cp rtl/bfe_packet_decoder.sv rtl/bfe_clock_gate.sv rtl/bfe_sram_1p.sv rtl/bfe_blender.sv $(1)/design/
 	cp $(1)/copy/rtl/bfe_packet_decoder.sv $(1)/mutant/
 	cp $(MUTANTS_DIR)/decoder_view.sv $(MUTANTS_DIR)/blender_view.sv $(MUTANTS_DIR)/decoder_miter.ys \
-	    $(MUTANTS_DIR)/blender_miter.ys $(1)/
+	    $(MUTANTS_DIR)/blender_miter.ys $(MUTANTS_DIR)/clock_gate_model.sv $(1)/
 	cp $(CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(1)/sg13g2_stdcell.lib
 	for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist; do \
 	    cp $(SRAMS)/lib/$${macro}_typ_1p20V_25C.lib $(1)/$$macro.lib; done
