@@ -163,8 +163,8 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      -
      -
    * - :doc:`release_1_2`
-     - cf65b1b (RTL), a6b1dd3 (flow)
-     - layout runs a to f and the record run of release 1.2
+     - cf65b1b (RTL), a6b1dd3 (flow), 48b8f63 (clean run)
+     - layout runs a to f, the record run and make signoff of release 1.2
      - +0.223 (func, slow)
      - 0
      - +0.313 / +0.021 (func)

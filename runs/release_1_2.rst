@@ -246,6 +246,27 @@ The goals of the release are in signoff/bfe.toml and were met: power_mw 149.38 (
 On the same layout the own checks passed: the route check, ``make clock-slew``, ``make clock-latency``, ``make clock-layers``, ``make power-sources-check``, ``make floorplan-check``, equivalence of the routed netlist (``make equivalence EQ_SOURCE=final``), the reset, scan and echo checks on the routed netlist (``NETLIST_STAGE=final``) and ``make handoff`` with its view checks and chip trial.
 Before the layout, ``make function`` (coverage and mutants, run record Coverage and mutants), ``make bench-internal`` with the new bound checks and their fault targets, ``make reset-x`` and ``make release-compare`` (17 runs, 6,141,314 cycles against the RTL of release 1.1, 0 mismatches) passed on the RTL of this release.
 
+Clean sign-off run
+------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran in a clean clone of commit 48b8f63 with an empty HOME (56 min 13 s).
+Its final DEF is byte for byte that of the record run.
+Every step passed but the proof behind mutant 98 and its fault target, which failed there because the blender half of the proof did not yet read the clock gates; commit 8bffc28 gives that half the gates and lists both targets in signoff/pending (run record Coverage and mutants), and changes nothing else that the run reads.
+The run ended::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: make power-split
+    signoff: make power-split-fault
+    signoff: 16 passed, 0 listed in signoff/pending, 2 failed
+
+The two failed steps were ``beat-count-equivalence`` and ``!beat-count-equivalence-fault``.
+``make release-compare`` passed in that run (17 runs, 6,141,314 cycles, 0 mismatches) and its fault target failed as it must.
+
+CI (``bash .ci/run``) passed in a clean clone of commit c2c84e1, whose code is that of commit 48b8f63, with an empty HOME: ``ci: 46 passed, 0 listed in signoff/pending, 0 failed`` in 35 min, beside the record run and the clean sign-off run.
+
 Not done or not checked
 -----------------------
 
@@ -253,3 +274,4 @@ Not done or not checked
 * The power figures rest on the typical-only power model of the SRAM macros and leave glitches out, as the sign-off power check notes.
 * The density rules and the kit's extra DRC rules were not run on this layout.
 * No scan capture test was run.
+* The blender half of the proof behind mutant 98 is undecided within 900 s (signoff/pending).
