@@ -34,9 +34,13 @@ Mutant 15 inverts the clock of input buffer entry 0's gate, and mutant 94 holds 
 Both are caught by the internal checks in the simulator (``make gated-clock-fault`` and ``make memory-enable-fault MEMORY_FAULT=overlap_read``), as the sections below describe.
 
 Mutant 98's proof (``make beat-count-equivalence``) has two halves, the packet decoder and the blender.
-The decoder half is proved on release 1.2 (``Property proved``, 58 s).
-The blender half needed the new clock gates: its script now models each gate as its latch and AND and turns the clocks into logic of one global step, and with that ABC's pdr reached frame 13 without a decision in its 900 s budget.
-The half is therefore undecided, so the target and its fault target fail, and both stand in signoff/pending.
+The decoder half is proved on release 1.2 (``Property proved``, 33 s in ABC).
+The blender half models each clock gate as its latch and AND and turns the clocks into logic of one global step.
+In its first form it was undecided: ABC's pdr reached frame 13 in the 900 s budget.
+The cause was the clock step itself, which by default replaces each gate's latch with a flip-flop that has no start value.
+The AIGER writer makes such a flip-flop a free input, so the gates of the two copies started from values of their own, no register pair could hold by induction, and signal correspondence (``&scorr``) merged almost nothing, even for a copy against itself.
+With that replacement turned off (``clk2fflogic -nopeepopt``) the latches keep the zero start value that both copies get, ``&scorr`` takes the registers from 6,875 to 2,933, and pdr proves the property in 6 s (``Property proved``); the target takes 2 min 33 s in all.
+The fault target still finds the difference in both halves (decoder in frame 2, blender in frame 1) and fails, as it must.
 An earlier try that cut the gated registers at their pins was not sound as written, because the cut did not take the registers out, and it found a difference in frame 0.
 
 Mutant 106 is new.

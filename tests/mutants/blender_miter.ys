@@ -16,7 +16,11 @@ setundef -zero -init gold gate
 # miter
 miter -equiv -flatten gold gate miter
 hierarchy -top miter
-clk2fflogic
+
+# clk2fflogic would replace each clock gate's latch with a flop that has no start value. The gates of each
+# copy would then start from values of their own, and no register pair could hold by induction, so the
+# replacement is turned off and the latches keep their zero start value.
+clk2fflogic -nopeepopt
 dffunmap
 opt -fast -nosdff -nodffe
 techmap
