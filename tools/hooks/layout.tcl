@@ -50,3 +50,8 @@ proc end_layout_trial {keep} {
     end_trial -undo
   }
 }
+
+# the share of cell area that one per cent of the clock period is worth to the repairs that follow
+proc price_area_per_period {share} {
+  set_opt_config -area_per_period $share
+}
