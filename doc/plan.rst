@@ -277,8 +277,14 @@ The ECO stage finds such pieces away from the pins, closes each to routing on it
 The constraints are read again once the tree is built, with propagated clocks, so that the port budgets count from the real clock arrival, and timing is then repaired.
 
 Every register keeps its cell and place once the tree is built (do-not-touch), because timing repair after the tree upsized registers in the bank channels, the legalizer moved them up to 110 um from their leaf buffers, and they became the tree's latest sinks by 0.2 ns with a clock transition of 0.41 ns at the typical corner.
-The clock gates are placed by the placer with their enable logic, and the tree builds a branch from each gate to its registers.
-Moving every gate to the centre of its registers before the tree was tried: global routing then overflowed by 10 tracks, because each gate's enable net grew by about 200 um, and on the release 1.1 netlist the tree's spread rose from 0.18 to 0.76 ns.
+Synthesis gives each enable one clock gate, however far apart its registers are placed, and the placer puts the gate beside its enable logic, in release 1.2's first layout on average 210 um from the centre of its registers.
+A gate's registers can lie far apart: a blender stage stands at both overlap stores, 2 mm apart.
+Detailed placement therefore splits the registers of each gate into groups by their legal places, each within 100 um of its running centre, and gives every group its own copy of the gate on the same clock, enable and test enable.
+A group of fewer than 4 registers joins the nearest other group of its gate if that lies within 200 um.
+Each gate is placed at the register nearest its group's centre, because a centre can fall on a macro's halo, from where legalization moved one gate 140 um away.
+Only the last one or two tree levels then run behind a gate, and the tree balances the gated branches against the free ones.
+The equivalence checks take the copies as gates of the same enable.
+Moving each gate to the centre of all its registers was tried first: global routing overflowed by 10 tracks, because each gate's enable net grew by about 200 um.
 
 A sin/cos table's read takes 7.1 ns of the 8.0 ns cycle at the slow corner with the late derates, and its data goes straight into capture registers at the macro pins.
 Those registers now hang below the table's capture gate, whose branch the tree builds shallower than the macro's, and on routed wires the table's clock arrived up to 0.25 ns after the earliest register of the tree, which left table 0's read at +0.077 ns in a sign-off trial.

@@ -264,8 +264,10 @@ remove_fillers
 # the tree's own estimate before routing put it within 0.01 ns, so the step works here. The buffer that
 # drives a table's clock pin is fed from a net higher up its branch, the lowest one whose arrival brings
 # the pin to within table_clock_tolerance of the earliest register arrival, on nets that pass within
-# macro_clock_reach of the buffer. The nets are routed again, and where the result widens the tree's
-# spread beyond table_clock_spread, the step is taken back with its wiring.
+# macro_clock_reach of the buffer. A table whose feed would arrive earlier than the latest register less
+# table_clock_spread, with table_clock_tolerance to spare, keeps its clock. The nets are routed again, and
+# where the result still widens the tree's spread beyond table_clock_spread, the step is taken back with
+# its wiring.
 lassign [clock_arrivals $block] earliest latest
 puts [format "eco: core_clk arrivals %.3f to %.3f ns before the table clocks" $earliest $latest]
 begin_layout_trial
@@ -298,6 +300,11 @@ foreach inst [$block getInsts] {
     puts "eco: table clock of [$inst getName] has no earlier net within reach"
     continue
   }
+  if {$source + $below < $latest - $table_clock_spread + $table_clock_tolerance} {
+    puts [format "eco: table clock of %s left at %.3f ns, since %s would bring it to %.3f ns, too early for the spread" \
+      [$inst getName] $before_arrival [$net getName] [expr {$source + $below}]]
+    continue
+  }
   set old [$input getNet]
   $input disconnect
   $input connect $net
@@ -326,13 +333,15 @@ if {$new_latest - $new_earliest > $table_clock_spread} {
   end_layout_trial 1
 }
 
+price_area_per_period $eco_area_per_period
 set before [measure $block $targets]
 set power_before [power_figures $block]
 
 # power recovery
 # cells on paths with setup slack to spare are made smaller, down to power_setup_margin above the worst
 # slack at the slow corner, and the touched nets are routed again. Where the routed and extracted result
-# has a worse slack at the slow corner than before, the step is taken back with its wiring. The repair
+# has a worse slack at the slow corner than before and below the setup target, which covers the difference
+# to sign-off, the step is taken back with its wiring. The repair
 # rounds then repair hold at both corners where the smaller cells broke it. report_power has no activity
 # of the workload here, only its default ones, so its totals only indicate the change.
 set power_margin [expr {[dict get $power_before "slow setup wns (ns)"] + $power_setup_margin}]
@@ -361,9 +370,9 @@ foreach row [dict keys $power_tried] {
     [dict get $power_tried $row]]
 }
 set power_wns [dict get $power_tried "slow setup wns (ns)"]
-if {$power_wns < [dict get $power_before "slow setup wns (ns)"]} {
-  puts [format "eco: power recovery taken back, slow setup wns %.3f ns against %.3f ns before" $power_wns \
-    [dict get $power_before "slow setup wns (ns)"]]
+if {$power_wns < [dict get $power_before "slow setup wns (ns)"] && $power_wns < [dict get $targets setup]} {
+  puts [format "eco: power recovery taken back, slow setup wns %.3f ns against %.3f ns before and a target of %.3f ns" \
+    $power_wns [dict get $power_before "slow setup wns (ns)"] [dict get $targets setup]]
   end_layout_trial 0
   set resized 0
 } else {

@@ -69,6 +69,10 @@ set place_density 0.70
 # long wires at the slow corner
 set setup_margin 0.2
 set region_utilization_limit 70.0
+# a clock gate's registers are grouped within this many um of a group's centre, and a group with fewer
+# registers than gate_group_least joins the nearest other group of that gate if one lies within twice that
+set gate_group_reach 100.0
+set gate_group_least 4
 
 # scan chains
 set scan_chains 32
@@ -123,3 +127,7 @@ set antenna_diode sg13g2_antennanp
 # smaller, and how far above the worst setup slack before the step they stop
 set power_recovery_paths 100
 set power_setup_margin 0.15
+# After routing the repairs may give 20 % of cell area for 1 % of the period, against about 3 % by default.
+# The outline is fixed, and the few ends left there are slow logic paths, whose repair was otherwise taken
+# back as too costly.
+set eco_area_per_period 20
