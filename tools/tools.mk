@@ -33,6 +33,7 @@ endef
 # equivalence, run in the real folder with its inputs one level below
 EQ_SCRIPT := tools/eqcheck_prepare.py
 EQ_TEMPLATE := tools/eqcheck.yaml
+EQ_GATE_CELL := sg13g2_slgcp_1
 define run_equivalence
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH_TOOL) ref --top $(TOP) -G LANES=$(LANES) $(foreach lib,$(LIBS_SLOW),--lib $(lib)) \
@@ -41,7 +42,8 @@ define run_equivalence
 	python3 $(EQ_SCRIPT) --template $(EQ_TEMPLATE) --work $(EQ_DIR) --netlist $(EQ_NETLIST) \
 	    --stages $(SYNTH_DIR)/stages --remove-port scan_out --top $(TOP) --liberty $(LIBS_SLOW) \
 	    --clocks "$(CLOCKS)" --constants "scan_en=0 scan_mode=0" \
-	    --resets "core_rst_n=0 echo_rst_n=0" --reset-cycles 4 --threads $(THREADS) --budget $(EQ_BUDGET_S)
+	    --resets "core_rst_n=0 echo_rst_n=0" --reset-cycles 4 --threads $(THREADS) --budget $(EQ_BUDGET_S) \
+	    --gate-cell $(EQ_GATE_CELL)
 	cd "$$(realpath $(EQ_DIR))"; status=0; $(EQ_TOOL) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
 	    tail -n 20 eqcheck.log; exit $$status
 endef
