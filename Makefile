@@ -160,6 +160,29 @@ build/eq/$(EQ_NAME).proved: build/eq/$(EQ_NAME).sha256 $(EQ_NETLIST_RULE)
 	$(run_equivalence)
 	cp $< $@
 
+# the equivalence inputs from a copy of the placed netlist in which the first gate copy takes the enable of
+# another gate. This target fails when the preparation refuses that copy, and passes otherwise, so that ci can
+# invert it.
+GATE_FAULT_DIR := build/eq/gate-copies-fault
+
+.PHONY: gate-copies-fault
+gate-copies-fault: $(LAYOUT_NETLIST)
+	rm -rf $(GATE_FAULT_DIR) && mkdir -p $(GATE_FAULT_DIR)/in
+	awk 'NR == FNR { if ($$1 == "$(EQ_GATE_CELL)" && $$2 !~ /_copy[0-9]+$$/ && match($$0, /\.GATE\([^)]*\)/)) \
+	        enable[$$2] = substr($$0, RSTART, RLENGTH); next } \
+	    $$1 == "$(EQ_GATE_CELL)" && $$2 ~ /_copy[0-9]+$$/ && !done { original = $$2; sub(/_copy[0-9]+$$/, "", original); \
+	        for (name in enable) if (enable[name] != enable[original]) { sub(/\.GATE\([^)]*\)/, enable[name]); \
+	        print "gate-copies-fault: " $$2 " takes " enable[name] > "/dev/stderr"; done = 1; break } } \
+	    { print }' $(LAYOUT_NETLIST) $(LAYOUT_NETLIST) > $(GATE_FAULT_DIR)/net.v
+	@status=0; python3 $(EQ_SCRIPT) --template $(EQ_TEMPLATE) --work $(GATE_FAULT_DIR) --netlist $(GATE_FAULT_DIR)/net.v \
+	    --stages $(SYNTH_DIR)/stages --remove-port scan_out --top $(TOP) --liberty $(LIBS_SLOW) --clocks "$(CLOCKS)" \
+	    --constants "scan_en=0 scan_mode=0" --resets "core_rst_n=0 echo_rst_n=0" --reset-cycles 4 --threads 1 \
+	    --budget 1 --gate-cell $(EQ_GATE_CELL) > $(GATE_FAULT_DIR)/prepare.log 2>&1 || status=$$?; \
+	    cat $(GATE_FAULT_DIR)/prepare.log; \
+	    if (( status != 0 )) && grep -q 'pin GATE of the gate copy' $(GATE_FAULT_DIR)/prepare.log; then \
+	        echo "gate-copies-fault: the copy on another enable was refused, as it must"; exit 1; fi; \
+	    echo "gate-copies-fault: the copy on another enable was not refused"
+
 # sign-off runs
 SIGNOFF_THREADS := 8
 
@@ -261,7 +284,7 @@ cases-check: cases
 CI_STEPS := cases-check test-addressing !test-addressing-fault function \
     bench-internal !memory-enable-fault !memory-enable-fault:MEMORY_FAULT=table_repeat !gated-clock-fault \
     !gate-enable-fault !gate-enable-fault:GATE_FAULT=table_fill_valid !table-word-fault reset-x !reset-x-fault synth equivalence place \
-    equivalence:EQ_SOURCE=layout early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
+    equivalence:EQ_SOURCE=layout !gate-copies-fault early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
     scan-shift !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault \
     final route-check !route-check-fault equivalence:EQ_SOURCE=final power-sources-check !power-sources-check-fault \
     clock-slew !clock-slew-fault clock-latency !clock-latency-fault clock-layers !clock-layers-fault \

@@ -283,7 +283,8 @@ Detailed placement therefore splits the registers of each gate into groups by th
 A group of fewer than 4 registers joins the nearest other group of its gate if that lies within 200 um.
 Each gate is placed at the register nearest its group's centre, because a centre can fall on a macro's halo, from where legalization moved one gate 140 um away.
 Only the last one or two tree levels then run behind a gate, and the tree balances the gated branches against the free ones.
-The equivalence checks take the copies as gates of the same enable.
+The sign-off command's equivalence checks read the copies as they are, and the project's own equivalence run folds each copy into its original once its clock, enable and test enable are shown to reach the original's nets through buffers.
+The copies cost clock power, because the part of the tree that always runs reaches every copy: in the release layout the clock tree takes 18.8 mW against 13.9 mW with the gates beside their enable logic (run record Release 1.2).
 Moving each gate to the centre of all its registers was tried first: global routing overflowed by 10 tracks, because each gate's enable net grew by about 200 um.
 
 A sin/cos table's read takes 7.1 ns of the 8.0 ns cycle at the slow corner with the late derates, and its data goes straight into capture registers at the macro pins.
@@ -299,9 +300,9 @@ Hold is repaired to 0.1 ns at the slow and fast corners, and to 0.15 ns at the m
 Sign-off read the seam table's inputs 0.11 ns below the layout stages' figure, with the macro clock 0.2 ns behind the registers' clock, and the echo input registers 0.12 ns below it, since their port budget counts from the clock of the east echo registers.
 Transition keeps a margin of 30 % and load one of 15 %, because sign-off scales the slow corner's capacitance by 1.12 and read a hold cell's input transition 25 % above the layout stages' figure.
 
-The routed trees of the release layout (commit 619d55d) have 513 nets above the leaf level.
-At the slow corner core_clk arrives at its registers and macro clock pins between 1.788 ns and 1.969 ns and echo_clk between 1.253 and 1.396 ns, with a worst clock transition of 0.275 and 0.397 ns, as ``make clock-latency`` and ``make clock-slew`` read.
-The echo_clk figure covers both echo stages, the west and the east one, whose arrivals differ by at most that spread of 0.143 ns.
+The routed trees of release 1.2 (commit 6047576) have 1,477 nets above the leaf level.
+At the slow corner core_clk arrives at its registers and macro clock pins between 1.656 ns and 2.049 ns and echo_clk between 1.259 and 1.433 ns, with a worst clock transition of 0.269 and 0.366 ns, as ``make clock-latency`` and ``make clock-slew`` read.
+The echo_clk figure covers both echo stages, the west and the east one, whose arrivals differ by at most that spread of 0.174 ns.
 
 Memories
 --------
@@ -539,7 +540,8 @@ A gate's saving is the clock-pin power of its group times the share of cycles in
      - 1.2 mW
 
 The estimates add up to about 31 mW, less the new gates' own power, against the 19.4 mW that the target needs.
-The release layout took 149.4 mW in the sign-off power check, 43.7 mW below release 1.1, with the blender and the output buffer down from 25.0 to 3.0 mW and the tables from 20.8 to 13.4 mW (run record Release 1.2).
+The release layout took 154.2 mW in the sign-off power check, 38.9 mW below release 1.1, with the blender and the output buffer down from 25.0 to 3.7 mW and the tables from 20.8 to 13.5 mW (run record Release 1.2).
+A first layout with the gates beside their enable logic took 149.4 mW; the gate copies beside their registers cost the difference in clock tree power (section Clock trees).
 The echo stages stay on their free clock, because the echo bus timing of the neighbours is fixed.
 The port registers of both streams stay on the free clock too, so that their clock arrival stays that of the tree's other sinks.
 No operand isolation was added, because the multipliers' inputs are registers that the gates already hold in idle cycles.

@@ -164,10 +164,19 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      -
    * - :doc:`release_1_2`
      - cf65b1b (RTL), a6b1dd3 (flow), 48b8f63 (clean run)
-     - layout runs a to f, the record run and make signoff of release 1.2
+     - first layout of release 1.2, runs a to f, its record run and make signoff
      - +0.223 (func, slow)
      - 0
      - +0.313 / +0.021 (func)
      - 0
      - 0
      - 1.591
+   * - :doc:`release_1_2`
+     - 6047576 (flow)
+     - release 1.2 with clock gate copies beside their registers, runs g to k and the record run
+     - +0.167 (func, slow)
+     - 0
+     - +0.336 / +0.053 (func)
+     - 0
+     - 0
+     - 1.607
