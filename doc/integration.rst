@@ -214,7 +214,7 @@ Each has its own tree inside the block, so the chip's tree ends at the block's c
      - north edge, Metal2, x = 1304.16 um
      - 8.0 ns
      - 40.0 ns
-     - 12,484 register and macro clock pins
+     - 12,547 register and macro clock pins
    * - echo_clk
      - west edge, Metal5, y = 948.78 um
      - 10.0 ns
@@ -231,37 +231,37 @@ Each has its own tree inside the block, so the chip's tree ends at the block's c
      - spread (ns)
    * - core_clk
      - slow
-     - 1.783
-     - 2.208
-     - 0.425
+     - 1.656
+     - 2.049
+     - 0.393
    * - core_clk
      - typical
-     - 1.144
-     - 1.400
-     - 0.257
+     - 1.069
+     - 1.310
+     - 0.241
    * - core_clk
      - fast
-     - 0.755
-     - 0.924
-     - 0.169
+     - 0.722
+     - 0.869
+     - 0.147
    * - echo_clk
      - slow
-     - 1.207
-     - 1.350
-     - 0.144
+     - 1.259
+     - 1.433
+     - 0.174
    * - echo_clk
      - typical
-     - 0.793
-     - 0.885
-     - 0.092
+     - 0.811
+     - 0.931
+     - 0.120
    * - echo_clk
      - fast
-     - 0.549
-     - 0.610
-     - 0.061
+     - 0.548
+     - 0.637
+     - 0.089
 
 Shift mode reads the same figures, because it uses the same trees.
-The worst clock transition is 0.330 ns on core_clk and 0.385 ns on echo_clk, both at the slow corner (make clock-slew).
+The worst clock transition is 0.269 ns on core_clk and 0.366 ns on echo_clk, both at the slow corner (make clock-slew).
 The table macros' clock pins are fed from higher up the tree than their neighbours (plan, section Clock trees), so a table's clock is among the earliest of the block.
 
 Resets
