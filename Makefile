@@ -244,7 +244,7 @@ power-split:
 power-split-fault:
 	rm -rf build/power/fault_run && mkdir -p build/power/fault_run/power
 	ln -s $(abspath $(POWER_RUN))/activity $(abspath $(POWER_RUN))/layout $(abspath $(POWER_RUN))/report.json build/power/fault_run/
-	awk -F'\t' -v OFS='\t' '$$2 ~ /^RM_IHPSG13_1P_64x64/ { $$3 *= 2; $$6 = $$3 + $$4 + $$5 } 1' \
+	awk -F'\t' -v OFS='\t' -v CONVFMT='%.17g' '$$2 ~ /^RM_IHPSG13_1P_64x64/ { $$3 *= 2; $$6 = $$3 + $$4 + $$5 } 1' \
 	    $(POWER_RUN)/power/instances.tsv > build/power/fault_run/power/instances.tsv
 	@status=0; python3 scripts/power_split.py build/power/fault_run --liberty $(POWER_LIBERTY) \
 	    --out build/power/fault_run/split.txt > build/power/fault_run/split.log 2>&1 || status=$$?; cat build/power/fault_run/split.log; \

@@ -344,6 +344,14 @@ On the same layout ``make route-check``, ``make floorplan-check``, ``make power-
 The proof behind mutant 98 now passes in both halves, and its fault target fails on its broken inputs (run record Coverage and mutants).
 Before the layout, ``make function`` (coverage and mutants, run record Coverage and mutants), ``make bench-internal`` with the new bound checks and their fault targets, ``make reset-x`` and ``make release-compare`` (17 runs, 6,141,314 cycles against the RTL of release 1.1, 0 mismatches) passed on the RTL of this release, which the layout runs g to k do not change.
 
+Clean sign-off runs
+-------------------
+
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit 7cfda20 with an empty HOME (61 min 36 s) rebuilt the block with a final DEF byte for byte that of the record run, gave SIGNOFF PASS with 30 checks (record 19 of 19, goals 6 of 6), and passed every own step but ``!power-split-fault``: ``signoff: 17 passed, 0 listed in signoff/pending, 1 failed``.
+That fault target doubles the seam table's internal power in a copy of the power report and must see the split fail on the total, but awk wrote the changed row with six digits, so the split stopped earlier, on a row whose parts no longer added up (``instances.tsv:244216: internal, switching and leakage do not add up to the total``).
+The target now writes the row with 17 digits, and the split then fails on the total, as it must (``instance total 154.224581 mW differs from the sign-off power_mw 154.171434 mW``).
+CI passed in a clean clone of commit 7cfda20 with an empty HOME: ``ci: 47 passed, 0 listed in signoff/pending, 0 failed`` in 34 min 25 s.
+
 The first layout's clean sign-off run, ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit 48b8f63 with an empty HOME (56 min 13 s), gave SIGNOFF PASS with 30 checks and passed every own step but the proof behind mutant 98 and its fault target, then undecided.
 CI passed on that layout in a clean clone of commit c2c84e1 (``ci: 46 passed, 0 listed in signoff/pending, 0 failed``, 35 min).
 
