@@ -290,7 +290,8 @@ Moving each gate to the centre of all its registers was tried first: global rout
 A sin/cos table's read takes 7.1 ns of the 8.0 ns cycle at the slow corner with the late derates, and its data goes straight into capture registers at the macro pins.
 Those registers now hang below the table's capture gate, whose branch the tree builds shallower than the macro's, and on routed wires the table's clock arrived up to 0.25 ns after the earliest register of the tree, which left table 0's read at +0.077 ns in a sign-off trial.
 After routing, the ECO stage therefore feeds the buffer at each table's clock pin from a net higher up its branch: the lowest net whose arrival brings the pin to within 0.05 ns of the tree's earliest register arrival at the slow corner, among nets that pass within 300 um of that buffer, and the few nets that this touches are routed again.
-The step is taken back if the tree's spread of late arrivals then exceeds 0.5 ns, 0.1 ns inside the specification's skew of 0.6 ns.
+A table whose feed would arrive earlier than the latest register less 0.5 ns, with 0.05 ns to spare, keeps its clock, and the whole step is taken back if the tree's spread of late arrivals still exceeds 0.5 ns, 0.1 ns inside the specification's skew of 0.6 ns.
+In release 1.2 tables 1 to 3 arrive 0.18 to 0.21 ns earlier, and table 0 keeps its clock, because its nearest earlier feed would bring it to 1.54 ns against a latest register at 2.05 ns; its read has 0.2 ns to spare in the layout stages.
 An earlier macro clock costs setup slack at the table's address and data inputs, which have several nanoseconds to spare, and helps their hold.
 The figures of the release layout are in the run record Release 1.2.
 

@@ -352,6 +352,22 @@ That fault target doubles the seam table's internal power in a copy of the power
 The target now writes the row with 17 digits, and the split then fails on the total, as it must (``instance total 154.224581 mW differs from the sign-off power_mw 154.171434 mW``).
 CI passed in a clean clone of commit 7cfda20 with an empty HOME: ``ci: 47 passed, 0 listed in signoff/pending, 0 failed`` in 34 min 25 s.
 
+Release 1.2 is commit 4406001.
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of it with an empty HOME (63 min 21 s) rebuilt the block with a final DEF byte for byte that of the record run, and ended::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: make power-split
+    power-split: 154.171 mW split against 154.171 mW signed off, written to build/power/split.txt
+    signoff: make power-split-fault
+    power-split-fault: the split failed on the changed instance power, as it must
+    signoff: 18 passed, 0 listed in signoff/pending, 0 failed
+
+Its own steps included ``make release-compare`` and its fault target, the floorplan, route and feed point checks, the clock checks, the reset, scan and echo checks on the routed netlist, ``make handoff`` with its view checks and chip trial, and ``make beat-count-equivalence`` with its fault target.
+CI passed in a clean clone of commit 4406001 with an empty HOME: ``ci: 47 passed, 0 listed in signoff/pending, 0 failed`` in 36 min 34 s, beside the clean sign-off run.
+
 The first layout's clean sign-off run, ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit 48b8f63 with an empty HOME (56 min 13 s), gave SIGNOFF PASS with 30 checks and passed every own step but the proof behind mutant 98 and its fault target, then undecided.
 CI passed on that layout in a clean clone of commit c2c84e1 (``ci: 46 passed, 0 listed in signoff/pending, 0 failed``, 35 min).
 
