@@ -28,16 +28,21 @@ LIB_SLOW := $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 LIB_TYP := $(CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 LIB_FAST := $(CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
-# banks, one table a lane, two overlap halves and the seam table
+# banks, one table a lane, two overlap halves and the seam table. The two-lane derivative bfe_lanes2 has a
+# build tree, settings, floorplan and sign-off configuration of its own, so that both build side by side.
 ifeq ($(LANES),4)
 BANK_MACRO := RM_IHPSG13_2P_256x32_c2_bm_bist
 MACRO_COUNT := 15
+VARIANT :=
 else ifeq ($(LANES),2)
 BANK_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
 MACRO_COUNT := 9
+VARIANT := _lanes2
 else
 $(error LANES must be 2 or 4)
 endif
+BUILD_ROOT := build$(if $(VARIANT),/$(VARIANT:_%=%))
+SIGNOFF_NAME := bfe$(VARIANT)
 MACROS := $(BANK_MACRO) RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 MACRO_LEFS := $(MACROS:%=$(SRAMS)/lef/%.lef)
 MACRO_LIBS_SLOW := $(MACROS:%=$(SRAMS)/lib/%_slow_1p08V_125C.lib)
@@ -54,16 +59,19 @@ TIE_LO := sg13g2_tielo L_LO
 
 # a stamp holds the sha256 of a stage's inputs and is rewritten only when they change, so a stage
 # is redone on a change of content and never on a new date alone.
+# The new sum goes to a file of the shell's own, so that two builds which share a stage (the grade) can
+# check it side by side.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@next=$@.next.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$next; \
+	    if cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
 endef
 
 .PHONY: FORCE
 FORCE:
 
 # grade, from every macro that either lane count uses
+# both lane counts share the grade, which the constraints read from this folder
 GRADE_DIR := build/grade
 GRADE_SDC := $(GRADE_DIR)/grade.sdc
 CLOCK_NDR := $(GRADE_DIR)/clock_ndr.tcl
@@ -87,8 +95,7 @@ SDC := constraints/bfe.sdc
 SDC_MODE := flow
 RTL_LIST ?= rtl/files.f
 RTL_SOURCES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
-# the planned four lanes build in build/synth, the alternative beside it
-SYNTH_DIR ?= build/synth$(if $(filter-out 4,$(LANES)),/lanes$(LANES))
+SYNTH_DIR ?= $(BUILD_ROOT)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/bfe.v
 SYNTH_DONE := $(SYNTH_NETLIST)
 SYNTH_COUNTS := $(SYNTH_DIR)/counts.txt
@@ -109,18 +116,18 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # The chip runs straps of 10 um east-west, VDD and VSS in turn every 50.4 um, as the integration notes give.
 # The grid builder splits the short straps along the west and east edges between the macros into pieces of
 # 145 um and more, and at 100.8 um a net a chip strap crosses every piece.
-POWER_SOURCES := signoff/power_sources.toml
+POWER_SOURCES := signoff/power_sources$(VARIANT).toml
 POWER_SOURCES_ARGS := --pitch 100.8 --width 10.0 --first VDD 50.4 --first VSS 100.8
 
 # the release that this commit builds, and its routed views
-VERSION := 1.2
-RELEASE_DIR := build/flow
+VERSION := $(if $(VARIANT),1.3,1.2)
+RELEASE_DIR := $(BUILD_ROOT)/flow
 RELEASE_LOG := $(RELEASE_DIR)/logs/10_eco.log
 RELEASE_DB := $(RELEASE_DIR)/final.odb
 RELEASE_DEF := $(RELEASE_DIR)/final.def
 RELEASE_GDS := $(RELEASE_DIR)/final.gds
 RELEASE_NETLIST := $(RELEASE_DIR)/final.v
-SIGNOFF_CONFIG := signoff/bfe.toml
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
 # fragments of the model, the tests and the layout
 -include model/cases.mk
@@ -136,8 +143,8 @@ OPENROAD := openroad
 # equivalence of a netlist with the RTL
 EQ_SOURCE ?= synth
 EQ_BUDGET_S := 1800
-EQ_NAME = $(EQ_SOURCE)$(if $(filter-out 4,$(LANES)),-lanes$(LANES))
-EQ_DIR = build/eq/$(EQ_NAME)
+EQ_NAME = $(EQ_SOURCE)
+EQ_DIR = $(BUILD_ROOT)/eq/$(EQ_NAME)
 ifeq ($(EQ_SOURCE),layout)
 EQ_NETLIST = $(LAYOUT_NETLIST)
 else ifeq ($(EQ_SOURCE),final)
@@ -147,15 +154,15 @@ EQ_NETLIST = $(SYNTH_NETLIST)
 endif
 
 .PHONY: equivalence
-equivalence: build/eq/$(EQ_NAME).proved
+equivalence: $(BUILD_ROOT)/eq/$(EQ_NAME).proved
 
 EQ_NETLIST_RULE = $(EQ_NETLIST)
 
-build/eq/$(EQ_NAME).sha256: FORCE $(EQ_NETLIST_RULE)
+$(BUILD_ROOT)/eq/$(EQ_NAME).sha256: FORCE $(EQ_NETLIST_RULE)
 	$(call content_stamp,$(EQ_NETLIST) $(RTL_LIST) $(RTL_SOURCES) $(EQ_SCRIPT) $(EQ_TEMPLATE) $(LIBS_SLOW) \
 	    $(SYNTH_DIR)/stages/ladder.txt tools/tools.mk,$(LANES) $(EQ_VERSION) $(SYNTH_VERSION))
 
-build/eq/$(EQ_NAME).proved: build/eq/$(EQ_NAME).sha256 $(EQ_NETLIST_RULE)
+$(BUILD_ROOT)/eq/$(EQ_NAME).proved: $(BUILD_ROOT)/eq/$(EQ_NAME).sha256 $(EQ_NETLIST_RULE)
 	$(if $(EQ_NETLIST),,$(error no netlist for EQ_SOURCE=$(EQ_SOURCE)))
 	$(run_equivalence)
 	cp $< $@
@@ -163,7 +170,7 @@ build/eq/$(EQ_NAME).proved: build/eq/$(EQ_NAME).sha256 $(EQ_NETLIST_RULE)
 # the equivalence inputs from a copy of the placed netlist in which the first gate copy takes the enable of
 # another gate. This target fails when the preparation refuses that copy, and passes otherwise, so that ci can
 # invert it.
-GATE_FAULT_DIR := build/eq/gate-copies-fault
+GATE_FAULT_DIR := $(BUILD_ROOT)/eq/gate-copies-fault
 
 .PHONY: gate-copies-fault
 gate-copies-fault: $(LAYOUT_NETLIST)
@@ -188,12 +195,12 @@ SIGNOFF_THREADS := 8
 
 .PHONY: bench function early signoff signoff-run
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD_ROOT)/signoff/bench
 
 # the bench with its coverage and mutants. Its simulations are independent, so they take the sign-off run's
 # jobs rather than the layout's pinned thread count.
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD_ROOT)/signoff/function
 
 early: $(PLACED_DEF)
 	$(if $(PLACED_DEF),,$(error PLACED_DEF is not defined by the layout fragment))
@@ -212,49 +219,49 @@ power-sources: $(RELEASE_DEF)
 
 # the committed feed points must follow the routed grid
 power-sources-check: $(RELEASE_DEF)
-	@mkdir -p build/power
-	python3 scripts/power_sources.py --def $(RELEASE_DEF) $(POWER_SOURCES_ARGS) --out build/power/power_sources.toml
-	@diff -q $(POWER_SOURCES) build/power/power_sources.toml > /dev/null \
+	@mkdir -p $(BUILD_ROOT)/power
+	python3 scripts/power_sources.py --def $(RELEASE_DEF) $(POWER_SOURCES_ARGS) --out $(BUILD_ROOT)/power/power_sources.toml
+	@diff -q $(POWER_SOURCES) $(BUILD_ROOT)/power/power_sources.toml > /dev/null \
 	    || { echo "power-sources-check: $(POWER_SOURCES) differs from the routed grid (make power-sources)"; exit 1; }
 	@echo "power-sources-check: $(POWER_SOURCES) matches the routed grid"
 
 # the same check against a copy of the feed points with the first one moved to x = 1 um. This target fails when the
 # check reports the difference, and passes otherwise, so that ci can invert it.
 power-sources-check-fault: $(RELEASE_DEF)
-	@mkdir -p build/power/fault
-	sed -E '0,/"TopMetal1", [0-9.]+, /s//"TopMetal1", 1.000, /' $(POWER_SOURCES) > build/power/fault/power_sources.toml
-	@status=0; $(MAKE) --no-print-directory power-sources-check POWER_SOURCES=build/power/fault/power_sources.toml \
-	    > build/power/fault/check.txt 2>&1 || status=$$?; cat build/power/fault/check.txt; \
-	    if (( status != 0 )) && grep -q 'differs from the routed grid' build/power/fault/check.txt; then \
+	@mkdir -p $(BUILD_ROOT)/power/fault
+	sed -E '0,/"TopMetal1", [0-9.]+, /s//"TopMetal1", 1.000, /' $(POWER_SOURCES) > $(BUILD_ROOT)/power/fault/power_sources.toml
+	@status=0; $(MAKE) --no-print-directory power-sources-check POWER_SOURCES=$(BUILD_ROOT)/power/fault/power_sources.toml \
+	    > $(BUILD_ROOT)/power/fault/check.txt 2>&1 || status=$$?; cat $(BUILD_ROOT)/power/fault/check.txt; \
+	    if (( status != 0 )) && grep -q 'differs from the routed grid' $(BUILD_ROOT)/power/fault/check.txt; then \
 	        echo "power-sources-check-fault: the check failed on the moved feed point, as it must"; exit 1; fi; \
 	    echo "power-sources-check-fault: the check did not report the moved feed point"
 
 # power of a sign-off run split by unit, register group and macro. The Liberty is the flow platform's,
 # which the sign-off power step reads, not the kit's copy.
-POWER_RUN ?= build/signoff/bfe
+POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
 POWER_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: power-split power-split-fault
 power-split:
-	@mkdir -p build/power
-	python3 scripts/power_split.py $(POWER_RUN) --liberty $(POWER_LIBERTY) --out build/power/split.txt
+	@mkdir -p $(BUILD_ROOT)/power
+	python3 scripts/power_split.py $(POWER_RUN) --liberty $(POWER_LIBERTY) --out $(BUILD_ROOT)/power/split.txt
 
 # the same on a copy of the run with one instance's power doubled, so that the totals no longer meet power_mw.
 # This target fails when the split reports the difference, and passes otherwise, so that ci can invert it.
 power-split-fault:
-	rm -rf build/power/fault_run && mkdir -p build/power/fault_run/power
-	ln -s $(abspath $(POWER_RUN))/activity $(abspath $(POWER_RUN))/layout $(abspath $(POWER_RUN))/report.json build/power/fault_run/
+	rm -rf $(BUILD_ROOT)/power/fault_run && mkdir -p $(BUILD_ROOT)/power/fault_run/power
+	ln -s $(abspath $(POWER_RUN))/activity $(abspath $(POWER_RUN))/layout $(abspath $(POWER_RUN))/report.json $(BUILD_ROOT)/power/fault_run/
 	awk -F'\t' -v OFS='\t' -v CONVFMT='%.17g' '$$2 ~ /^RM_IHPSG13_1P_64x64/ { $$3 *= 2; $$6 = $$3 + $$4 + $$5 } 1' \
-	    $(POWER_RUN)/power/instances.tsv > build/power/fault_run/power/instances.tsv
-	@status=0; python3 scripts/power_split.py build/power/fault_run --liberty $(POWER_LIBERTY) \
-	    --out build/power/fault_run/split.txt > build/power/fault_run/split.log 2>&1 || status=$$?; cat build/power/fault_run/split.log; \
-	    if (( status != 0 )) && grep -q 'differs from the sign-off power_mw' build/power/fault_run/split.log; then \
+	    $(POWER_RUN)/power/instances.tsv > $(BUILD_ROOT)/power/fault_run/power/instances.tsv
+	@status=0; python3 scripts/power_split.py $(BUILD_ROOT)/power/fault_run --liberty $(POWER_LIBERTY) \
+	    --out $(BUILD_ROOT)/power/fault_run/split.txt > $(BUILD_ROOT)/power/fault_run/split.log 2>&1 || status=$$?; cat $(BUILD_ROOT)/power/fault_run/split.log; \
+	    if (( status != 0 )) && grep -q 'differs from the sign-off power_mw' $(BUILD_ROOT)/power/fault_run/split.log; then \
 	        echo "power-split-fault: the split failed on the changed instance power, as it must"; exit 1; fi; \
 	    echo "power-split-fault: the split did not report the changed instance power"
 
 # load conditions of the wide register groups and memory enables over the bench's steady window, from the
 # workload on the RTL with the internal checks and the duty counters bound in
-DUTY_BUILD := build/power/duty
+DUTY_BUILD := $(BUILD_ROOT)/power/duty
 DUTY_GROUPS := 92
 DUTY_TEST ?= workload
 
@@ -272,8 +279,8 @@ duty:
 	    if grep -qE '^DUTY [^ ]+ none' $(DUTY_BUILD)/duty.txt || (( count != $(DUTY_GROUPS) )); then \
 	        grep -m 5 -E '^DUTY [^ ]+ none' $(DUTY_BUILD)/duty.txt || true; \
 	        echo "duty: FAIL, $$count of $(DUTY_GROUPS) groups counted over the steady window"; exit 1; fi
-	cp $(DUTY_BUILD)/duty.txt build/power/duty.txt
-	@echo "duty: $(DUTY_GROUPS) groups written to build/power/duty.txt"
+	cp $(DUTY_BUILD)/duty.txt $(BUILD_ROOT)/power/duty.txt
+	@echo "duty: $(DUTY_GROUPS) groups written to $(BUILD_ROOT)/power/duty.txt"
 
 # continuous integration
 .PHONY: cases-check ci clean
@@ -321,5 +328,5 @@ signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 clean:
-	rm -rf $(GRADE_DIR) $(SYNTH_DIR) build/eq build/signoff $(FLOW_DIR) build/clock_checks build/handoff build/checks \
-	    build/power build/chip_trial build/mutants build/compare
+	rm -rf $(GRADE_DIR) $(SYNTH_DIR) $(BUILD_ROOT)/eq $(BUILD_ROOT)/signoff $(FLOW_DIR) $(BUILD_ROOT)/clock_checks $(BUILD_ROOT)/handoff $(BUILD_ROOT)/checks \
+	    $(BUILD_ROOT)/power $(BUILD_ROOT)/chip_trial $(BUILD_ROOT)/mutants $(BUILD_ROOT)/compare

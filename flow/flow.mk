@@ -1,11 +1,12 @@
-FLOW_DIR := build/flow
-FLOW_SETTINGS ?= flow/settings.tcl
+FLOW_DIR := $(BUILD_ROOT)/flow
+FLOW_SETTINGS ?= flow/settings$(VARIANT).tcl
 PLACED_DEF := $(FLOW_DIR)/6_place_detail.def
 LAYOUT_NETLIST := $(FLOW_DIR)/6_place_detail.v
-PICTURE := runs/bfe_placed.png
+PICTURE := runs/bfe$(VARIANT)_placed.png
 PICTURE_WIDTH := 1200
 
-FLOW_COMMON := flow/load.tcl flow/report.tcl $(FLOW_SETTINGS) $(LIBS_SLOW) $(LIBS_FAST) $(SDC) $(GRADE_SDC) \
+FLOW_SETTINGS_FILES := $(sort flow/settings.tcl $(FLOW_SETTINGS))
+FLOW_COMMON := flow/load.tcl flow/report.tcl $(FLOW_SETTINGS_FILES) $(LIBS_SLOW) $(LIBS_FAST) $(SDC) $(GRADE_SDC) \
     /opt/signoff/sdc.tcl tools/tools.mk $(PNR_HOOK_FILES) flow/flow.mk
 FLOW_WORDS := $(PNR_VERSION) $(THREADS) $(SDC_MODE) $(LANES)
 
@@ -34,11 +35,11 @@ place: $(PLACED_DEF)
 
 # floorplan, macros and pins
 $(FLOW_DIR)/1_floorplan.sha256: FORCE $(SYNTH_DONE)
-	$(call content_stamp,flow/floorplan.tcl $(FLOW_SETTINGS) $(SYNTH_NETLIST) $(TECH_LEF) $(CELL_LEF) \
+	$(call content_stamp,flow/floorplan$(VARIANT).tcl $(FLOW_SETTINGS_FILES) $(SYNTH_NETLIST) $(TECH_LEF) $(CELL_LEF) \
 	    $(MACRO_LEFS) flow/flow.mk,$(FLOW_WORDS))
 
 $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/pin_order.txt &: $(FLOW_DIR)/1_floorplan.sha256
-	$(call run_stage,floorplan,1_floorplan)
+	$(call run_stage,floorplan$(VARIANT),1_floorplan)
 
 # scan flops, before the grid
 $(FLOW_DIR)/2_scan_replace.sha256: FORCE $(FLOW_DIR)/1_floorplan.odb $(GRADE_DONE)
@@ -131,7 +132,7 @@ global-route: $(FLOW_DIR)/8_grt.odb
 
 # overflow of the global route drawn over the die, from the stage's congestion report. The router writes no
 # report without overflow, and the map is then drawn from an empty one.
-CONGESTION_PICTURE := runs/bfe_congestion.png
+CONGESTION_PICTURE := runs/bfe$(VARIANT)_congestion.png
 CONGESTION_REPORT := $(FLOW_DIR)/reports/8_grt.congestion.rpt
 congestion-map: $(FLOW_DIR)/8_grt.odb scripts/congestion_map.py
 	@if [[ ! -f $(CONGESTION_REPORT) ]]; then \

@@ -1,4 +1,4 @@
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(BUILD_ROOT)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_CORNERS := slow typ fast
@@ -7,7 +7,7 @@ HANDOFF_MODES := func shift
 ROUTED_DB := $(RELEASE_DB)
 HANDOFF_PIN_ORDER := $(FLOW_DIR)/pin_order.txt
 HANDOFF_SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
-CHIP_TRIAL_DIR := build/chip_trial
+CHIP_TRIAL_DIR := $(BUILD_ROOT)/chip_trial
 EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 HANDOFF_LIBS_slow := $(LIBS_SLOW)
 HANDOFF_LIBS_typ := $(LIB_TYP) $(MACRO_LIBS_TYP)

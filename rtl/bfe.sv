@@ -1,5 +1,11 @@
+// the two-lane derivative's design description defines BFE_LANES as 2, so that
+// a bench that instantiates bfe as it is runs on either build
+`ifndef BFE_LANES
+`define BFE_LANES 4
+`endif
+
 module bfe #(
-  parameter int LANES = 4
+  parameter int LANES = `BFE_LANES
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,4 +1,4 @@
-CLOCK_CHECKS_DIR := build/clock_checks
+CLOCK_CHECKS_DIR := $(BUILD_ROOT)/clock_checks
 CLOCK_DB := $(RELEASE_DB)
 CLOCK_SPEF := $(CLOCK_CHECKS_DIR)/final.spef
 CLOCK_RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

@@ -1,6 +1,10 @@
 include = ["signoff/bfe.limits.toml", "signoff/power_sources.toml", "signoff/bfe_design.toml"]
 design = "design.json"
 
+# working banks
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [files]
 synth = "build/synth/bfe.v"
 def = "build/flow/final.def"

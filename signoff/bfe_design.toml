@@ -10,9 +10,6 @@ name = "shift"
 sdc = ["constraints/bfe.sdc"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]

@@ -6,6 +6,10 @@ design = "design.json"
 [vars]
 layout = "build/flow"
 
+# working banks
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [files]
 synth = "build/synth/bfe.v"
 def = "$layout/final.def"

@@ -1,5 +1,5 @@
 ADDRESSING_DIR   := tests/addressing
-ADDRESSING_BUILD ?= build/addressing
+ADDRESSING_BUILD ?= $(BUILD_ROOT)/addressing
 
 .PHONY: test-addressing test-addressing-simulator test-addressing-verilator test-addressing-fault
 

@@ -4,10 +4,10 @@ CHECKS_DIR := tests/checks
 NETLIST_STAGE ?= layout
 ifeq ($(NETLIST_STAGE),final)
 CHECK_NETLIST = $(RELEASE_NETLIST)
-CHECKS_BUILD := build/checks/final
+CHECKS_BUILD := $(BUILD_ROOT)/checks/final
 else ifeq ($(NETLIST_STAGE),layout)
 CHECK_NETLIST = $(LAYOUT_NETLIST)
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := $(BUILD_ROOT)/checks
 else
 $(error NETLIST_STAGE must be layout or final)
 endif

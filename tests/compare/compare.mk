@@ -1,5 +1,5 @@
 COMPARE_DIR := tests/compare
-COMPARE_BUILD ?= build/compare/release
+COMPARE_BUILD ?= $(BUILD_ROOT)/compare/release
 COMPARE_PATCH ?=
 COMPARE_FAULT_PATCH := $(COMPARE_DIR)/load_moved.patch
 
@@ -75,9 +75,9 @@ release-compare:
 # load delay line stops one cycle before the last sample of a load reaches the lanes. This target fails when
 # the comparison reports the difference, and passes otherwise, so that ci can invert it.
 release-compare-fault:
-	@mkdir -p build/compare
-	@status=0; $(MAKE) --no-print-directory release-compare COMPARE_BUILD=build/compare/fault \
-	    COMPARE_PATCH=$(COMPARE_FAULT_PATCH) > build/compare/fault.txt 2>&1 || status=$$?; cat build/compare/fault.txt; \
-	    if (( status != 0 )) && grep -q '^compare: first mismatch' build/compare/fault.txt; then \
+	@mkdir -p $(BUILD_ROOT)/compare
+	@status=0; $(MAKE) --no-print-directory release-compare COMPARE_BUILD=$(BUILD_ROOT)/compare/fault \
+	    COMPARE_PATCH=$(COMPARE_FAULT_PATCH) > $(BUILD_ROOT)/compare/fault.txt 2>&1 || status=$$?; cat $(BUILD_ROOT)/compare/fault.txt; \
+	    if (( status != 0 )) && grep -q '^compare: first mismatch' $(BUILD_ROOT)/compare/fault.txt; then \
 	        echo "$@: the comparison failed on the shortened gate enable, as it must"; exit 1; fi; \
 	    echo "$@: the comparison did not report the shortened gate enable"

@@ -1,5 +1,5 @@
 MUTANTS_DIR := tests/mutants
-MUTANTS_BUILD ?= build/mutants
+MUTANTS_BUILD ?= $(BUILD_ROOT)/mutants
 
 # the sign-off bench and the checks bound into the design, which the sign-off bench may not hold
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
