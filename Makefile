@@ -298,6 +298,13 @@ CI_STEPS := cases-check test-addressing !test-addressing-fault function \
     handoff !handoff-liberty-check-fault !handoff-corners-check-fault !handoff-lef-check-fault !handoff-lef-obstruction-fault !chip-trial-fault \
     !handoff-sdc-check-fault
 
+# The derivative's own list, which ci runs beside the four-lane one: the bench, synthesis and equivalence, and
+# the flow through detailed routing with its checks.
+ifeq ($(LANES),2)
+CI_STEPS := bench synth equivalence place early floorplan-check !floorplan-check-fault final route-check \
+    !route-check-fault equivalence:EQ_SOURCE=final
+endif
+
 # from a clean checkout to GDS, the whole sign-off run and the project's own checks on the routed block
 SIGNOFF_STEPS := release-compare !release-compare-fault release floorplan-check route-check power-sources-check clock-slew clock-latency clock-layers \
     reset-x-netlist:NETLIST_STAGE=final scan-shift:NETLIST_STAGE=final echo-latency-netlist:NETLIST_STAGE=final \
@@ -320,6 +327,13 @@ define run_steps
 	echo "$(1): $$passed passed, $$listed listed in signoff/pending, $$failed failed"; \
 	(( failed == 0 ))
 endef
+
+ifeq ($(LANES),2)
+SIGNOFF_STEPS := release equivalence equivalence:EQ_SOURCE=layout equivalence:EQ_SOURCE=final floorplan-check \
+    route-check power-sources-check clock-slew clock-latency clock-layers reset-x-netlist:NETLIST_STAGE=final \
+    scan-shift:NETLIST_STAGE=final echo-latency-netlist:NETLIST_STAGE=final handoff signoff-run power-split \
+    !power-split-fault
+endif
 
 ci:
 	$(call run_steps,ci,$(CI_STEPS))

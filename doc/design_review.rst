@@ -240,3 +240,45 @@ No functional fault was found, and the findings below are in the documents.
      - None needed in the RTL. The enable is a setup path of the gate and is timed with the rest.
      - sign-off slack
 
+
+Two-lane derivative
+-------------------
+
+The plan's section on the two-lane derivative was reviewed against the requirements by reading the plan alone, with the kit's memory and cell views for the figures.
+The memory map was enumerated for N = 512, 1024 and 2048 at two lanes: every cycle's operands lie in distinct banks in every pass, each pass is a permutation, and no bank reads and writes one row in one cycle for write offsets of 8 to 10 cycles.
+The area, the bank channels, the write port, the echo crossing and the scan chains were recomputed and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 33
+     - The bank read from A_CLK to A_DOUT takes 6.585 ns in the slow Liberty at 0.107 ns clock transition, 7.260 ns with the late derate of 1.1025, and the scan capture flip-flop needs 0.341 ns of setup, which leaves +0.149 ns with ideal clocks, below the layout stages' setup target of 0.2 ns. The table read, with 0.30 ns with ideal clocks, lost 0.23 ns after routing in a sign-off trial of the four-lane block, and the table clock step after routing may refuse a macro whose earlier feed would widen the tree's spread. A bank that lags its capture registers after routing would fail.
+     - high
+     - The clock tree stage gives each bank a clock buffer of its own, fed from the lowest net up its branch that puts the bank's clock pins 0.2 ns ahead of its earliest capture register, before timing repair and routing. The step after routing brings a bank forward again where it lags, like a table. A bank read that still misses after the ECO stage is listed in signoff/pending with its figure.
+     - Plan, section Two-lane derivative; run record Two-lane derivative (bank read paths after placement, clock tree and routing); sign-off slack of bfe_lanes2
+   * - 34
+     - The east column's heights, 118.78 + 71.82 + 64.36 + 56.70 + 2 x 219.77 + 102.06 + 86.94 + 215.84 + 191.34 um, come to 1,347.38 um, 2.08 um short of the core, and the bank height 311.66 um is off the row grid.
+     - low
+     - The banks stand on the next whole row above the east stack, and the seam channel takes the rest. The plan gives the heights of the layout's floorplan report.
+     - Plan, section Two-lane derivative; ``make floorplan-check LANES=2`` (bank pairs, echo gap)
+   * - 35
+     - The 40 um strips between the core edge and the columns were justified by the table write nets between the two tables of a column, and the derivative has one table a column.
+     - low
+     - The strips are kept: they carry the wires between the rows above and below each bank pair, which the columns' logic uses, and the echo regions at the edges. The plan states that reason.
+     - Plan, section Two-lane derivative
+   * - 36
+     - With two lanes lane 0 takes samples 0 and 2 of a beat and lane 1 samples 1 and 3, so the four-lane pin order (samples 0 to 3 from west to east) makes 64 nets of each stream cross about half its span.
+     - low
+     - None. The derivative keeps the four-lane block's pin order on the same edges, so that the chip's stream wiring serves either block. The crossing runs from the port registers at the pins to the lanes within a full cycle.
+     - ``make floorplan-check LANES=2`` (pin order); sign-off slack of bfe_lanes2
+   * - 37
+     - Figures of the plan: the die is 2,990,167 um2 (not 2,990,127), the seam table is 784.48 um wide like the overlap halves, the derivative's synthesis count differed between two sections, and the cell ceiling of 125,000 was named as the specification's without its source.
+     - low
+     - The figures are corrected, the sizing section names the derivative's first synthesis, and the ceiling is named as the limit of the derivative's limits file.
+     - Plan, section Two-lane derivative

@@ -359,7 +359,7 @@ Sizing
 
 The first synthesis of the full design at four lanes gave 76,399 cells (72,274 logic cells without buffers and ties), 12,721 flip-flops and 1.23 mm2 of cell area, beside 1.33 mm2 of macros.
 Placement, scan, the clock trees and hold repair add about 15 to 25 % to that, which puts the placed design near the planned 100,000 cells, so LANES stays at 4.
-With LANES = 2 the design synthesizes to 49,335 cells with nine macros, and it elaborates, synthesizes and passes the bench at that value too.
+With LANES = 2 the design elaborates, synthesizes and passes the bench too, and it is built as the two-lane derivative (section Two-lane derivative).
 Synthesis keeps module borders, so that registers of equal value in different lanes are not merged and the netlist can be proved equal to the RTL register by register.
 
 RTL freeze
@@ -607,3 +607,110 @@ It may only tighten the kit.
    * - clock nets above the leaf
      - Metal4 and Metal5 at 0.40 um width and 0.42 um spacing
      - twice the kit's minimum width and spacing
+
+Two-lane derivative
+-------------------
+
+The derivative ``bfe_lanes2`` is the same engine built with LANES = 2, which the specification accepts.
+It has the same function, ports, clocks, modes, constraints, grade and edges as the four-lane block, and its own memories, outline, floorplan, layout, sign-off configuration (signoff/bfe_lanes2.toml) and hand-off views.
+Its design description, design_lanes2.json, lists the same sources with the macro ``BFE_LANES`` defined as 2, which the top's LANES parameter takes as its default.
+The testbench and its cases therefore run on it unchanged, with no parameter override.
+``make ... LANES=2`` builds it in build/lanes2, beside the four-lane block in build/.
+
+Memories and addressing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - count
+     - area, mm2
+   * - working line, four banks
+     - RM_IHPSG13_2P_512x32_c2_bm_bist (685.49 x 219.77 um)
+     - 4
+     - 0.603
+   * - sin/cos table, one per lane
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 2
+     - 0.159
+   * - overlap store
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - 0.186
+   * - seam weights
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - 0.051
+
+The nine macros cover 0.999 mm2.
+Sample address a is held in bank b(a), the exclusive OR of the two-bit groups of a (bits 1:0, 3:2, 5:4, 7:6, 9:8 and bit 10), at row a >> 2.
+Address bit p moves the bank along direction p mod 2, so any two address bits of different parity reach all four banks.
+The load and output passes take samples 2m and 2m+1 in cycle m, which differ in bit 0, so a beat of four samples takes two cycles.
+In a transform stage of span h = 2^s, cycle m carries two butterflies (j, j+h), and the lane number fills the bit of positions 0 and 1 other than s mod 2.
+For s >= 2 the remaining bit of that pair comes from the lowest bit of m, and the bits above from the rest of m in order.
+The four operands of a cycle thus fill the four banks once for every length, and a stage takes N/4 cycles.
+The read-to-write latency stays at 9 cycles, and the exhaustive addressing test runs at LANES = 2 for all three lengths.
+
+Every pass but the bubbles takes twice as many cycles as with four lanes, 2 x 7,168 + 240 = 14,576 cycles for a 2,048-point line, against the specification's 15,000.
+The workload run of the testbench measures the same figure (FIGURE line_interval_cycles 14576).
+
+Sizing and outline
+~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative gave 48,567 cells (46,441 logic cells without buffers and ties), 8,780 flip-flops and 805,983 um2 of cell area, beside 998,891 um2 of macros.
+By the four-lane rule, 62 % starting utilization at 1.6:1 with the long side east-west, on the site and row grid:
+
+    core area = (805,983 + 998,891) / 0.62 = 2,911,087 um2,  width = 2158.2 um,  height = 1348.9 um
+
+rounds to a core of 4,498 sites by 357 rows, 2159.04 x 1349.46 um (2,913,538 um2, 1.600:1, 61.95 %).
+The die adds the same margins as the four-lane block and comes to 2179.20 x 1372.14 um, 2,990,167 um2, which signoff/bfe_lanes2.toml holds as a goal between 2,980,000 and 3,000,000 um2.
+Placement, scan, the clock tree and hold repair add about a quarter, so about 62,000 placed cells are expected, against the limit of 125,000 in the derivative's limits.
+
+Floorplan
+~~~~~~~~~
+
+The macros stand in two columns at the west and east edges, as in the four-lane block, each 40 um in from the core edge.
+The overlap halves, 784.48 um wide, set the column width to 804.48 um with the halo, so the centre between the columns is 470.08 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - from south to north
+   * - west
+     - overlap half 0 (pins north), 236.54 um of rows, bank 1 (pins north), bank channel, bank 0 (pins south), echo gap, 174.26 um of rows, table 0 in the north corner (pins south)
+   * - east
+     - overlap half 1 (pins north), store channel of 113.40 um, seam table (pins north), seam channel of 58.78 um, bank 3 (pins north), bank channel, bank 2 (pins south), echo gap, 174.26 um of rows, table 1 in the north corner (pins south)
+
+Banks 0 and 1, table 0 and the low overlap half serve lane 0 on the west side of the centre, banks 2 and 3, table 1 and the high half lane 1 on the east side, and the crossbars join them across the centre.
+Each column has one face-to-face bank pair around a channel of 102.06 um, whose middle 35 um have no rows, as in the four-lane block.
+The east column, with the seam table under its banks, sets the bank height, and the west banks stand level with it so that the echo gap of 86.94 um lines up across the block above both pairs.
+The banks stand on the next whole row above the east stack, so the seam channel takes the rounding rest of 2.08 um.
+The seam table spans the east column, so the store channel under it opens only onto the centre and the edge strip.
+In a first layout the placer filled it with about 2,900 blender cells, whose wires overflowed global routing by 4 tracks at the centre's edge with a channel of 71.82 um and by 15 tracks in the edge strip with 113.40 um.
+The channel is therefore 113.40 um high, and only a band of 30.24 um in front of the overlap half's pins has rows for its own registers, hold cells and ties, while a placement blockage keeps the rest for routing.
+A partial blockage of 30 % was tried first and did not serve, because legalization cleared it and moved capture registers of the seam table and the banks up to 540 um from their pins.
+The columns are wider than the banks and tables, so the rows beside them hold logic as well as the centre.
+The tables are 416.64 um wide, so the north edge is free of macros between their inner sides.
+The input stream, the core clock and reset and the scan inputs are spread over that span, 1,186 um between the tables' halos less 10 um at each end, and the output stream and scan outputs over the centre, 450 um.
+The pins keep the four-lane block's order on the same edges, so that the chip's stream wiring serves either block.
+With two lanes lane 0 takes samples 0 and 2 of a beat and lane 1 samples 1 and 3, so half of each stream crosses its span between the port registers and the lanes, within a full cycle.
+The 40 um strips between the core edge and the columns carry the wires between the rows above and below each bank pair and hold the echo regions.
+The echo pins, the echo regions of 360 um and the grid follow the four-lane rules.
+
+Clocking
+~~~~~~~~
+
+The clocks, their trees and the trunk rule are those of the four-lane block.
+The two-port 512x32 bank reads in 7.26 ns from A_CLK to A_DOUT at the slow corner with the late derates, and its capture flip-flop needs 0.34 ns of setup, so 0.15 ns of the cycle remain with the 0.25 ns uncertainty and ideal clocks.
+A trial placement with timing on this floorplan (run record Two-lane derivative) read the four bank reads at +0.151 to +0.164 ns and the write side at +5.7 ns or more.
+As for the tables, the capture flip-flops are held at the bank pins through global placement.
+After the tree is built, in the first trial, the bank clock pins arrived 0.33 ns after their capture registers and the reads failed by up to 0.16 ns.
+The clock tree stage therefore gives each bank a clock buffer of its own at its clock pins, fed from the branch of its earliest capture register, so that both share the tree down to that net.
+The buffer climbs that branch one net at a time until the bank leads its capture registers by 0.2 ns at the slow corner, and never so high that the bank would arrive earlier than the tree's latest register less 0.5 ns.
+Feeding from the bank's own branch instead loaded a weak tree buffer, and the capture registers of the west banks became the tree's latest sinks, 0.4 ns later.
+After routing, the ECO stage brings a bank forward again where it lags, by the table step.
+Both ports of a bank share one clock pin net, so the earlier clock also moves the write port, whose inputs have several nanoseconds of setup slack to spare and gain hold.
+The read-to-write count and the line interval are unchanged, and no microarchitecture change was needed.

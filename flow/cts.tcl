@@ -3,6 +3,7 @@ source flow/load.tcl
 source flow/report.tcl
 source $::env(LAYOUT_HOOKS)
 source $::env(CLOCK_NDR)
+source flow/clock_tree.tcl
 
 # tie trees
 # repair during placement buffered some tie nets into long chains of buffers and inverters. The timer
@@ -137,6 +138,93 @@ puts "registers kept: $kept"
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 widen_hold_margins
+
+# macro clocks ahead of their capture registers
+# With two lanes a bank's read takes all but 0.15 ns of the cycle, and the tree builder balances the bank's
+# clock pins with its capture registers, in the first trial 0.33 ns behind them. Each macro of
+# lead_clock_masters gets a clock buffer of its own at its clock pins, fed from the branch of its earliest
+# capture register, so that both share the tree down to that net. The buffer climbs that branch one net at
+# a time until the pins lead the capture registers by lead_clock_margin at the slow corner, and no higher
+# than a net that would bring them earlier than the tree's latest register less table_clock_spread. Feeding
+# from another branch loaded a weak tree buffer and made the capture registers 0.4 ns later.
+proc lead_arrivals {inst} {
+  set captures {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[[$load getInst] getMaster] getName] in $::scan_twins && [[$load getMTerm] getName] eq "D"} {
+        lappend captures [list [arrival [clock_pin [$load getInst]]] [$load getInst]]
+      }
+    }
+  }
+  return [lsort -real -index 0 $captures]
+}
+
+estimate_parasitics -placement
+set scan_twins [lmap name $scan_flops {regsub {^sg13g2_d} $name sg13g2_sd}]
+set led 0
+set leading [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $lead_clock_masters} {
+    continue
+  }
+  set inst
+}]
+foreach inst $leading {
+  set pin [clock_pin $inst]
+  set before [arrival $pin]
+  set first [lindex [lead_arrivals $inst] 0 1]
+  set net [[clock_pin $first] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $lead_clock_buffer] clock_lead_$led]
+  set output [odb::dbNet_create $block clock_lead_net_$led]
+  $output setSigType CLOCK
+  incr led
+  [$buffer findITerm X] connect $output
+  set old [$pin getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $old} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  lassign [$pin getAvgXY] found x y
+  set box [$inst getBBox]
+  set gap [expr {round(($macro_halo + 1.0) * $dbu)}]
+  $buffer setLocation $x [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + $gap : [$box yMin] - $gap}]
+  $buffer setPlacementStatus PLACED
+  if {[llength [$old getITerms]] == 1} {
+    odb::dbInst_destroy [[net_driver $old] getInst]
+    odb::dbNet_destroy $old
+  }
+
+  # one net up the capture branch at a time
+  set input [$buffer findITerm A]
+  set chosen ""
+  while {$net ne "NULL" && [net_driver $net] ne "NULL"} {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    lassign [clock_arrivals $block] earliest latest
+    set lead [expr {[lindex [lead_arrivals $inst] 0 0] - [arrival $pin]}]
+    if {$chosen ne "" && [arrival $pin] < $latest - $table_clock_spread} {
+      $input disconnect
+      $input connect $chosen
+      break
+    }
+    set chosen $net
+    if {$lead >= $lead_clock_margin} {
+      break
+    }
+    set net [net_above $net]
+  }
+  estimate_parasitics -placement
+  puts [format "cts: clock of %s from %.3f to %.3f ns, fed from %s, %.3f ns ahead of its capture registers" \
+    [$inst getName] $before [arrival $pin] [$chosen getName] [expr {[lindex [lead_arrivals $inst] 0 0] - [arrival $pin]}]]
+}
+if {$led > 0} {
+  detailed_placement
+}
 
 # sign-off extracts the slow corner with its maximum wire values, so data slew and load keep a margin
 estimate_parasitics -placement

@@ -3,6 +3,7 @@ set stage_input 9_route.odb
 source flow/load.tcl
 source flow/report.tcl
 source $::env(LAYOUT_HOOKS)
+source flow/clock_tree.tcl
 
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
@@ -187,78 +188,12 @@ proc power_figures {block} {
   return $figures
 }
 
-# clock tree cells and nets
-proc clock_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc net_above {net} {
-  set driver [net_driver $net]
-  if {$driver eq "NULL" || [clock_pin [$driver getInst]] eq "NULL"} {
-    return NULL
-  }
-  return [[clock_pin [$driver getInst]] getNet]
-}
-
-# from a cell to the nearest other cell on a net, in um
-proc reach {inst net} {
-  lassign [$inst getLocation] x y
-  set nearest ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      lassign [[$iterm getInst] getLocation] other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-      }
-    }
-  }
-  return [expr {double($nearest) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
-proc arrival {iterm} {
-  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
-}
-
-# latest and earliest clock arrival at the registers and macros of core_clk, at the slow corner
-proc clock_arrivals {block} {
-  set arrivals {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-          lappend arrivals [arrival $iterm]
-        }
-      }
-    }
-  }
-  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-}
-
 # timing and limits on extracted wires
 extract_parasitics -ext_model_file $rules -for_timing
 remove_fillers
 
 # table macro clocks
+# The step runs on the macros of early_clock_masters, the tables and, with two lanes, the banks.
 # A table's read takes most of the cycle and goes to capture registers that the tree clocks earlier than
 # the macro. On routed wires a table's clock arrived up to 0.4 ns after the tree's earliest register, while
 # the tree's own estimate before routing put it within 0.01 ns, so the step works here. The buffer that
@@ -269,14 +204,14 @@ remove_fillers
 # where the result still widens the tree's spread beyond table_clock_spread, the step is taken back with
 # its wiring.
 lassign [clock_arrivals $block] earliest latest
-puts [format "eco: core_clk arrivals %.3f to %.3f ns before the table clocks" $earliest $latest]
+puts [format "eco: core_clk arrivals %.3f to %.3f ns before the macro clocks" $earliest $latest]
 begin_layout_trial
 global_route -start_incremental
 set cells [cell_places $block]
 set pins_before [net_pins $block]
 set table_arrivals [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $table_master} {
+  if {[[$inst getMaster] getName] ni $early_clock_masters} {
     continue
   }
   set pin [clock_pin $inst]
@@ -297,18 +232,18 @@ foreach inst [$block getInsts] {
     set net [net_above $net]
   }
   if {$net eq "NULL" || [net_driver $net] eq "NULL"} {
-    puts "eco: table clock of [$inst getName] has no earlier net within reach"
+    puts "eco: macro clock of [$inst getName] has no earlier net within reach"
     continue
   }
   if {$source + $below < $latest - $table_clock_spread + $table_clock_tolerance} {
-    puts [format "eco: table clock of %s left at %.3f ns, since %s would bring it to %.3f ns, too early for the spread" \
+    puts [format "eco: macro clock of %s left at %.3f ns, since %s would bring it to %.3f ns, too early for the spread" \
       [$inst getName] $before_arrival [$net getName] [expr {$source + $below}]]
     continue
   }
   set old [$input getNet]
   $input disconnect
   $input connect $net
-  puts [format "eco: table clock of %s at %.3f ns, fed from %s at %.3f ns, %.1f um from its buffer" \
+  puts [format "eco: macro clock of %s at %.3f ns, fed from %s at %.3f ns, %.1f um from its buffer" \
     [$inst getName] $before_arrival [$net getName] $source [reach $buffer $net]]
   if {[llength [$old getITerms]] == 1} {
     odb::dbInst_destroy [[net_driver $old] getInst]
@@ -321,12 +256,12 @@ route_changed $reports
 extract_parasitics -ext_model_file $rules -for_timing
 lassign [clock_arrivals $block] new_earliest new_latest
 dict for {name value} $table_arrivals {
-  puts [format "eco: table clock of %s from %.3f to %.3f ns" $name $value [arrival [clock_pin [$block findInst $name]]]]
+  puts [format "eco: macro clock of %s from %.3f to %.3f ns" $name $value [arrival [clock_pin [$block findInst $name]]]]
 }
-puts [format "eco: core_clk arrivals %.3f to %.3f ns after the table clocks, %d nets routed again" \
+puts [format "eco: core_clk arrivals %.3f to %.3f ns after the macro clocks, %d nets routed again" \
   $new_earliest $new_latest $changed]
 if {$new_latest - $new_earliest > $table_clock_spread} {
-  puts [format "eco: table clocks taken back, spread %.3f ns over %.3f ns" [expr {$new_latest - $new_earliest}] \
+  puts [format "eco: macro clocks taken back, spread %.3f ns over %.3f ns" [expr {$new_latest - $new_earliest}] \
     $table_clock_spread]
   end_layout_trial 0
 } else {

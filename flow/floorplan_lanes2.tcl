@@ -186,6 +186,14 @@ block $east_x0 $echo_y0 [expr {$core_x1 - $echo_region_width}] $echo_y1 $echo_ga
 # Lane logic that spreads into a bank channel sends its wires out through the channel mouth, which global
 # routing found crowded. The rows in the middle of each bank channel are taken away, and the rows beside
 # the halos keep room for the banks' own edge registers, hold cells and ties.
+# The seam table spans the east column, so the store channel under it opens only onto the centre and the
+# edge strip. The placer filled it with about 2,900 blender cells, whose wires overflowed the edge strip in
+# global routing. Only a band of rows in front of the high overlap half's pins is kept, for its own
+# registers, hold cells and ties, and the channel above the band is left to routing. A partial blockage did
+# not serve, since legalization cleared it and moved capture registers up to 540 um from their pins.
+set band_y [expr {$core_y0 + $overlap_height + $macro_halo + $store_band}]
+block $east_x0 $band_y $core_x1 [expr {$seam_y - $macro_halo}]
+
 set middle [expr {$bank_y + $bank_height + $gap(bank_channel) / 2.0}]
 set y0 [expr {$middle - $bank_channel_keepout / 2.0}]
 set y1 [expr {$middle + $bank_channel_keepout / 2.0}]

@@ -6,7 +6,7 @@ PICTURE := runs/bfe$(VARIANT)_placed.png
 PICTURE_WIDTH := 1200
 
 FLOW_SETTINGS_FILES := $(sort flow/settings.tcl $(FLOW_SETTINGS))
-FLOW_COMMON := flow/load.tcl flow/report.tcl $(FLOW_SETTINGS_FILES) $(LIBS_SLOW) $(LIBS_FAST) $(SDC) $(GRADE_SDC) \
+FLOW_COMMON := flow/load.tcl flow/report.tcl flow/clock_tree.tcl $(FLOW_SETTINGS_FILES) $(LIBS_SLOW) $(LIBS_FAST) $(SDC) $(GRADE_SDC) \
     /opt/signoff/sdc.tcl tools/tools.mk $(PNR_HOOK_FILES) flow/flow.mk
 FLOW_WORDS := $(PNR_VERSION) $(THREADS) $(SDC_MODE) $(LANES)
 
@@ -102,7 +102,8 @@ floorplan-check: $(FLOW_DIR)/6_place_detail.odb
 # check reports that miss, and passes when the check passes or stops without it, so that ci can invert it.
 floorplan-check-fault: $(FLOW_DIR)/6_place_detail.odb
 	@mkdir -p $(FLOW_DIR)/fault
-	sed -e 's/s_axis_\* north/s_axis_* south/' $(FLOW_SETTINGS) > $(FLOW_DIR)/fault/settings.tcl
+	{ cat $(FLOW_SETTINGS); echo 'set pin_sides [string map {{s_axis_* north} {s_axis_* south}} $$pin_sides]'; } \
+	    > $(FLOW_DIR)/fault/settings.tcl
 	@status=0; $(CHECK_FLOORPLAN) FLOW_SETTINGS=$(FLOW_DIR)/fault/settings.tcl $(PNR) scripts/check_floorplan.tcl \
 	    > $(FLOW_DIR)/fault/check_floorplan.rpt 2>&1 || status=$$?; \
 	    grep -E '^MISS' $(FLOW_DIR)/fault/check_floorplan.rpt || true; \

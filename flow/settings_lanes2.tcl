@@ -7,3 +7,14 @@ set core_width_fixed 2159.04
 set core_height_fixed 1349.46
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set bank_channel 102.06
+# global routing overflowed by 4 tracks on Metal3 and Metal5 where the blender's wires enter the east store
+# channel at the centre's edge, 57 um of rows over the high overlap half at 71.82 um
+set store_channel 113.40
+set store_band 30.24
+
+# clock tree
+# The two-lane bank reads in 7.26 ns at the slow corner with the late derate, which leaves 0.15 ns with
+# ideal clocks. The banks' clocks get buffers of their own ahead of their capture registers in the clock
+# tree stage, and after routing they are brought forward again like the tables' where they lag.
+set lead_clock_masters [list $bank_master]
+set early_clock_masters [list $table_master $bank_master]

@@ -186,12 +186,15 @@ proc column_of {inst} {
   return centre
 }
 
+# the low half of the banks and tables by index stands in the west column
+set bank_count [llength [macros_of $bank_master]]
+set table_count [llength [macros_of $table_master]]
 foreach inst [macros_of $bank_master] {
-  set expected [expr {[generate_index $inst] < 4 ? "west" : "east"}]
+  set expected [expr {[generate_index $inst] < $bank_count / 2 ? "west" : "east"}]
   verdict [expr {[column_of $inst] eq $expected}] column "[$inst getName] in the $expected column"
 }
 foreach inst [macros_of $table_master] {
-  set expected [expr {[generate_index $inst] < 2 ? "west" : "east"}]
+  set expected [expr {[generate_index $inst] < $table_count / 2 ? "west" : "east"}]
   verdict [expr {[column_of $inst] eq $expected}] column "[$inst getName] in the $expected column"
 }
 foreach inst [concat [macros_of $overlap_master] [macros_of $seam_master]] {
@@ -210,7 +213,11 @@ foreach inst [concat [macros_of $overlap_master] [macros_of $seam_master]] {
 foreach inst [macros_of $bank_master] {
   set banks_by_index([generate_index $inst]) $inst
 }
-foreach {upper lower} {0 1 2 3 4 5 6 7} {
+set pairs {}
+for {set upper 0} {$upper < $bank_count} {incr upper 2} {
+  lappend pairs $upper [expr {$upper + 1}]
+}
+foreach {upper lower} $pairs {
   if {![info exists banks_by_index($upper)] || ![info exists banks_by_index($lower)]} {
     verdict 0 bank_pair "banks $upper and $lower not found"
     continue
@@ -221,12 +228,33 @@ foreach {upper lower} {0 1 2 3 4 5 6 7} {
   verdict [expr {[pin_edge $top] eq "south" && [pin_edge $bottom] eq "north" && $gap >= $bank_channel_least - 1e-6}] \
     bank_pair [format "banks %d and %d face to face across %.2f um" $upper $lower $gap]
 }
-foreach {upper lower} {1 2 5 6} {
-  if {[info exists banks_by_index($upper)] && [info exists banks_by_index($lower)]} {
-    set gap [expr {[lindex [box_of $banks_by_index($upper)] 1] - [lindex [box_of $banks_by_index($lower)] 3]}]
-    # macros stand on whole rows and their heights are not, so a gap can come out up to a row short
+# With two pairs a column the echo gap lies between them, and with one pair between the pair and the
+# next macro above it. Macros stand on whole rows and their heights are not, so a gap can come out up to
+# a row short.
+if {$bank_count == 8} {
+  foreach {upper lower} {1 2 5 6} {
+    if {[info exists banks_by_index($upper)] && [info exists banks_by_index($lower)]} {
+      set gap [expr {[lindex [box_of $banks_by_index($upper)] 1] - [lindex [box_of $banks_by_index($lower)] 3]}]
+      verdict [expr {$gap >= [lindex $echo_gap 0] - 3.78}] echo_gap \
+        [format "banks %d and %d %.2f um apart" $upper $lower $gap]
+    }
+  }
+} else {
+  foreach upper [lsort -integer [lmap {upper lower} $pairs {set upper}]] {
+    if {![info exists banks_by_index($upper)]} {
+      continue
+    }
+    set bank $banks_by_index($upper)
+    lassign [box_of $bank] bx0 by0 bx1 by1
+    set gap 1e9
+    foreach other $macros {
+      lassign [box_of $other] x0 y0 x1 y1
+      if {$other ne $bank && [column_of $other] eq [column_of $bank] && $y0 >= $by1} {
+        set gap [expr {min($gap, $y0 - $by1)}]
+      }
+    }
     verdict [expr {$gap >= [lindex $echo_gap 0] - 3.78}] echo_gap \
-      [format "banks %d and %d %.2f um apart" $upper $lower $gap]
+      [format "bank %d and the macro above it %.2f um apart" $upper $gap]
   }
 }
 
