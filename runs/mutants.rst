@@ -1,6 +1,127 @@
 Coverage and mutants
 ====================
 
+Two-lane derivative
+-------------------
+
+The derivative bfe_lanes2 is the RTL with ``BFE_LANES`` = 2, so the sign-off command drew its own mutants from a design with two lanes, four two-port banks of 512 words and two sin/cos tables.
+``signoff run signoff/bfe_lanes2.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function_lanes2`` ran on commit 7965660 (mutants in 221 s).
+That checkout had no locked files beside it, so the lock check was not applicable, and signoff/power_sources_lanes2.toml was a copy of signoff/power_sources.toml made for the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bar
+     - result
+   * - bench
+     - all 12 runs
+     - 12 passed, line interval 14,576 cycles
+   * - line coverage
+     - 90 %
+     - 100 %, 919 of 919
+   * - branch coverage
+     - 90 %
+     - 98.4 %, 300 of 305
+   * - mutants over all modules
+     - 26 of 30
+     - 28 caught, 2 others proved equivalent, 1 set aside
+   * - mutants in control logic
+     - 14 of 20
+     - 17 caught
+   * - survivors
+     -
+     - 14, 15, 94, 99, 109
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 45 55
+
+   * - mutant
+     - outcome
+   * - 14, clock of input buffer entry 0's clock gate inverted
+     - caught by the clock check in the simulator (``make gated-clock-fault LANES=2``), the change of mutant 15 of release 1.2
+   * - 15, read enable of bank 3 taken without test mode
+     - caught by the new test mode check in the simulator (``make test-mode-memory-fault LANES=2``)
+   * - 94, read enable of the upper overlap half stuck at 1
+     - caught by the pin check in the simulator (``make memory-enable-fault MEMORY_FAULT=overlap_read LANES=2``)
+   * - 99, bit 3 of the decoder's beat counter stuck at 1 while no header is taken
+     - equivalent to the design, the change of mutant 98 of release 1.2, proved by ``make beat-count-equivalence LANES=2`` (both parts ``Property proved``, 2 min 18 s)
+   * - 109, memory enable of sin/cos table 0 stuck at 1
+     - caught by the pin check in the simulator (``make memory-enable-fault LANES=2``)
+
+Mutant 15 is new.
+The sign-off bench holds scan_mode at 0, so a bank that ignores test mode changes nothing that the bench can see.
+The command did not set it aside.
+The new check ``make test-mode-memory`` (tests/checks/test_mode_tb.sv) resets the core in functional mode, raises scan_mode and runs three lines, and it fails when any macro enable is not 0 at a macro clock edge in test mode.
+It passes at both lane counts.
+Its fault target applies tests/mutants/bank_test_mode.patch, the change of mutant 15 at every bank, and fails with ``test-mode: memory enable is 1 at 45500 ns in test_mode_tb.dut.g_bank[0].u_bank.u_sram.g_512x32.u_macro.read_port``.
+The same run reports bank 3's read port at the same time, which is where mutant 15 alone would show.
+The check runs in the project's own targets, not under the sign-off command, so the command's figures stay at 28 of 30 and 17 of 20.
+The beat count proof reads only the packet decoder and the blender, which do not depend on the lane count.
+
+Bound checks at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin checks were bound to the four-lane bank macro alone, and a bind to a module that the build does not use binds nothing without a message.
+tb/bfe_checks.sv now binds them to RM_IHPSG13_2P_512x32_c2_bm_bist as well.
+The bench targets also took the bench files and runs from design.json and no defines, so with ``LANES=2`` they built the four-lane RTL against the two-lane macro models, which stopped at elaboration (``no module, interface, program or primitive is named RM_IHPSG13_2P_256x32_c2_bm_bist``).
+They now take the design description of the build and its defines.
+
+Two new faults tie the enable pin of one port of every bank macro to 1 and leave the bank's own enable as it is, so that only the pin checks can see them: ``MEMORY_FAULT=bank_read_pin`` and ``MEMORY_FAULT=bank_write_pin``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - fault at two lanes
+     - former checks
+     - checks with the new binds
+   * - ``bank_read_pin``
+     - ``BENCH PASS``, not caught
+     - ``bfe_tb.dut.g_bank[0].u_bank.u_sram.g_512x32.u_macro.u_read_pins: memory enabled at 24 ns during a core reset or the table fill``
+   * - ``bank_write_pin``
+     - caught by the scoreboard at cycle 8515 of the seam case
+     - ``bfe_tb.dut.g_bank[0].u_bank.u_sram.g_512x32.u_macro.u_write_pins: memory enabled at 24 ns during a core reset or the table fill``
+
+Each target ran once with ``LANES=2``, and every fault target failed as it must:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - target
+     - result
+   * - ``bench-internal``
+     - 12 passed, 0 failed (1 min 44 s), line interval 14,576 cycles in test=workload
+   * - ``memory-enable-fault``
+     - ``BENCH FAIL case seam: bfe_tb.dut.g_table[0].u_table.u_sram.g_512x32.u_macro.u_pins: memory enabled at 24 ns during a core reset or the table fill``
+   * - ``memory-enable-fault MEMORY_FAULT=overlap_read``
+     - ``BENCH FAIL case seam: bfe_tb.dut.u_blender.u_overlap_high.g_256x64.u_macro.u_pins: memory read and write together at 69592 ns``
+   * - ``memory-enable-fault MEMORY_FAULT=table_repeat``
+     - ``BENCH FAIL case seam: bfe_tb.dut.g_table[0].u_table.u_access_check: memory read at 53724 ns is without a read request in the cycle before``
+   * - ``memory-enable-fault MEMORY_FAULT=bank_read_pin``
+     - ``BENCH FAIL case seam: bfe_tb.dut.g_bank[0].u_bank.u_sram.g_512x32.u_macro.u_read_pins: memory enabled at 24 ns during a core reset or the table fill``
+   * - ``memory-enable-fault MEMORY_FAULT=bank_write_pin``
+     - ``BENCH FAIL case seam: bfe_tb.dut.g_bank[0].u_bank.u_sram.g_512x32.u_macro.u_write_pins: memory enabled at 24 ns during a core reset or the table fill``
+   * - ``gated-clock-fault``
+     - ``BENCH FAIL case seam: bfe_tb.dut.u_stream_in.g_entry[0].u_gate.u_cell.u_rise_check: gated clock rose at 43256 ns, not with core_clk``
+   * - ``gate-enable-fault``
+     - ``BENCH FAIL case seam: bfe_tb.dut.u_read_crossbar.u_load_gate.u_cell.u_enable_check: gate enable unknown at 52 ns``
+   * - ``gate-enable-fault GATE_FAULT=table_fill_valid``
+     - ``BENCH FAIL case seam: bfe_tb.dut.g_table[0].u_table.u_address_gate.u_cell.u_enable_check: gate enable unknown at 43852 ns``
+   * - ``table-word-fault``
+     - ``BENCH FAIL case seam: bfe_tb.dut.g_table[0].u_table.u_word_check: table word 4e206563 at 45916 ns is not the word of address 319``
+
+At four lanes every fault target above gives the line recorded under Release 1.2 or Release 1.0, ``bench-internal`` passes all twelve runs (1 min 48 s), and the two bank faults fail on ``g_256x32.u_macro.u_read_pins`` and ``u_write_pins`` at 24 ns.
+
+Not checked
+~~~~~~~~~~~
+
+* The lock check, since the checkout of the run had no locked files beside it.
+* The sign-off command's gate-level runs of the derivative.
+* The internal checks and the test mode check do not run under the sign-off command.
+
 Release 1.2
 -----------
 
@@ -208,5 +329,5 @@ Not checked
 ~~~~~~~~~~~
 
 * The gate-level runs of the sign-off command were not run with the changed bench, whose only change for them is the time stamp of the core_clk rise.
-* The pin checks have no bind for the bank macro of the two-lane build, so with ``LANES=2`` only the request check covers the banks.
+* The pin checks had no bind for the bank macro of the two-lane build, so with ``LANES=2`` only the request check covered the banks, until the binds of section Two-lane derivative.
 * The internal checks do not run under the sign-off command, so its mutant figures stay at 29 of 30 and 17 of 20 as long as its design check refuses a bound check.

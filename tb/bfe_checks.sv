@@ -182,12 +182,20 @@ bind bfe_blender memory_access_check u_seam_check (
   .enable(u_seam.enable), .write_enable(u_seam.we), .read_enable(u_seam.read)
 );
 
-// macro pins
+// macro pins. A bind to a macro that the build does not use binds nothing, so both bank macros are named.
 bind RM_IHPSG13_2P_256x32_c2_bm_bist memory_pin_check u_read_pins (
   .clock(A_CLK), .enable(A_MEN), .write_enable(A_WEN), .read_enable(A_REN)
 );
 
 bind RM_IHPSG13_2P_256x32_c2_bm_bist memory_pin_check u_write_pins (
+  .clock(B_CLK), .enable(B_MEN), .write_enable(B_WEN), .read_enable(B_REN)
+);
+
+bind RM_IHPSG13_2P_512x32_c2_bm_bist memory_pin_check u_read_pins (
+  .clock(A_CLK), .enable(A_MEN), .write_enable(A_WEN), .read_enable(A_REN)
+);
+
+bind RM_IHPSG13_2P_512x32_c2_bm_bist memory_pin_check u_write_pins (
   .clock(B_CLK), .enable(B_MEN), .write_enable(B_WEN), .read_enable(B_REN)
 );
 

@@ -427,7 +427,14 @@ module addressing_check #(
 
 endmodule
 
-module tb;
+`ifndef ADDRESSING_LANES
+`define ADDRESSING_LANES 0
+`endif
+
+// a LANES of 0 runs both lane counts
+module tb #(
+  parameter int LANES = `ADDRESSING_LANES
+);
 
   logic clk;
   logic rst_n;
@@ -436,19 +443,29 @@ module tb;
   int   errors_four;
   int   errors_two;
 
-  addressing_check #(.LANES(4)) u_four (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .done   (done_four),
-    .errors (errors_four)
-  );
+  if (LANES != 2) begin : g_four
+    addressing_check #(.LANES(4)) u_four (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .done   (done_four),
+      .errors (errors_four)
+    );
+  end else begin : g_no_four
+    assign done_four   = 1'b1;
+    assign errors_four = 0;
+  end
 
-  addressing_check #(.LANES(2)) u_two (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .done   (done_two),
-    .errors (errors_two)
-  );
+  if (LANES != 4) begin : g_two
+    addressing_check #(.LANES(2)) u_two (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .done   (done_two),
+      .errors (errors_two)
+    );
+  end else begin : g_no_two
+    assign done_two   = 1'b1;
+    assign errors_two = 0;
+  end
 
   initial begin
     clk = 1'b0;

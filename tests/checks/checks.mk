@@ -15,11 +15,19 @@ CHAIN_LIST := $(FLOW_DIR)/scan_chains.txt
 
 include tools/simulation.mk
 
+# the defines of the design description, which select the lane count as the sign-off bench sees it
+CHECK_DESIGN := design$(VARIANT).json
+ifeq ($(wildcard $(CHECK_DESIGN)),)
+$(error $(CHECK_DESIGN) does not exist)
+endif
+CHECK_DEFINES := $(shell python3 -c 'import json; \
+    print(" ".join(f"+define+{name}={value}" for name, value in json.load(open("$(CHECK_DESIGN)")).get("defines", {}).items()))')
+
 # kit models, cells first so that the memories take their time unit
 CHECK_MODELS := +define+FUNCTIONAL $(CELLS)/verilog/sg13g2_udp.v $(CELLS)/verilog/sg13g2_stdcell.v \
     $(MACROS:%=$(SRAMS)/verilog/%.v) $(SRAMS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SRAMS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-RTL_MODELS = +define+LANES=$(LANES) $(CHECK_MODELS) $(RTL_SOURCES)
+RTL_MODELS = $(CHECK_DEFINES) $(CHECK_MODELS) $(RTL_SOURCES)
 NETLIST_MODELS = +define+NETLIST $(CHECK_MODELS) $(CHECK_NETLIST)
 
 # $(call write_list,folder,words)
@@ -52,7 +60,7 @@ define need_layout
 endef
 
 .PHONY: reset-x reset-x-fault reset-x-netlist reset-x-netlist-fault scan-shift scan-shift-fault scan-shift-memory-fault \
-    echo-latency-netlist echo-latency-netlist-fault
+    echo-latency-netlist echo-latency-netlist-fault test-mode-memory test-mode-memory-fault
 
 # known control outputs after each reset
 reset-x:
@@ -73,10 +81,14 @@ reset-x-netlist-fault:
 	@$(call write_list,$(CHECKS_BUILD)/$@,+define+HOLD_CORE_RESET $(NETLIST_MODELS) $(CHECKS_DIR)/reset_x_tb.sv)
 	$(call run_fault,reset-x,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,reset_x_tb),s_axis_tready is,a held core reset)
 
-# shift through every chain of the netlist
+# shift through every chain of the netlist, watching a port of every macro and the second port of each of
+# the 2 x LANES banks
+MEMORY_PORTS := $(shell echo $$(( $(MACRO_COUNT) + 2 * $(LANES) )))
+SCAN_MODELS = +define+MEMORY_PORTS=$(MEMORY_PORTS) $(CHECK_MODELS)
+
 scan-shift:
 	$(call need_layout,$(CHECK_NETLIST) $(CHAIN_LIST))
-	@$(call write_list,$(CHECKS_BUILD)/$@,+incdir+$(CHECKS_BUILD)/$@ $(CHECK_MODELS) $(CHECK_NETLIST) \
+	@$(call write_list,$(CHECKS_BUILD)/$@,+incdir+$(CHECKS_BUILD)/$@ $(SCAN_MODELS) $(CHECK_NETLIST) \
 	    $(CHECKS_DIR)/scan_shift_tb.sv)
 	@python3 $(CHECKS_DIR)/chain_lengths.py $(CHAIN_LIST) $(CHECKS_BUILD)/$@/chain_lengths.svh
 	$(call run_check,scan-shift,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,scan_shift_tb))
@@ -84,7 +96,7 @@ scan-shift:
 # the last flop of the list is left out, so one chain is expected one flop short
 scan-shift-fault:
 	$(call need_layout,$(CHECK_NETLIST) $(CHAIN_LIST))
-	@$(call write_list,$(CHECKS_BUILD)/$@,+incdir+$(CHECKS_BUILD)/$@ $(CHECK_MODELS) $(CHECK_NETLIST) \
+	@$(call write_list,$(CHECKS_BUILD)/$@,+incdir+$(CHECKS_BUILD)/$@ $(SCAN_MODELS) $(CHECK_NETLIST) \
 	    $(CHECKS_DIR)/scan_shift_tb.sv)
 	sed '$$d' $(CHAIN_LIST) > $(CHECKS_BUILD)/$@/scan_chains.txt
 	@python3 $(CHECKS_DIR)/chain_lengths.py $(CHECKS_BUILD)/$@/scan_chains.txt $(CHECKS_BUILD)/$@/chain_lengths.svh
@@ -93,7 +105,7 @@ scan-shift-fault:
 # test mode held off while shifting, so the enable flops reach the macros
 scan-shift-memory-fault:
 	$(call need_layout,$(CHECK_NETLIST) $(CHAIN_LIST))
-	@$(call write_list,$(CHECKS_BUILD)/$@,+define+SCAN_MODE_OFF +incdir+$(CHECKS_BUILD)/$@ $(CHECK_MODELS) \
+	@$(call write_list,$(CHECKS_BUILD)/$@,+define+SCAN_MODE_OFF +incdir+$(CHECKS_BUILD)/$@ $(SCAN_MODELS) \
 	    $(CHECK_NETLIST) $(CHECKS_DIR)/scan_shift_tb.sv)
 	@python3 $(CHECKS_DIR)/chain_lengths.py $(CHAIN_LIST) $(CHECKS_BUILD)/$@/chain_lengths.svh
 	$(call run_fault,scan-shift,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,scan_shift_tb),memory enabled during shift,memory enables left on in shift)
@@ -108,3 +120,17 @@ echo-latency-netlist-fault:
 	$(call need_layout,$(CHECK_NETLIST))
 	@$(call write_list,$(CHECKS_BUILD)/$@,+define+ECHO_LATENCY=3 $(NETLIST_MODELS) $(CHECKS_DIR)/echo_latency_tb.sv)
 	$(call run_fault,echo-latency,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,echo_latency_tb),cycle [0-9]*,an expected latency of 3)
+
+# macros held disabled in test mode while the core runs lines, on the RTL
+test-mode-memory:
+	@$(call write_list,$(CHECKS_BUILD)/$@,+define+MEMORY_PORTS=$(MEMORY_PORTS) $(RTL_MODELS) $(CHECKS_DIR)/test_mode_tb.sv)
+	$(call run_check,test-mode,$(CHECKS_BUILD)/$@,$(call SIMULATE,$(CHECKS_BUILD)/$@/files.f,test_mode_tb))
+
+# the banks' read enables taken without test mode
+test-mode-memory-fault:
+	rm -rf $(CHECKS_BUILD)/$@ && mkdir -p $(CHECKS_BUILD)/$@
+	cp -r rtl $(CHECKS_BUILD)/$@/
+	patch -s -p1 -d $(CHECKS_BUILD)/$@ < tests/mutants/bank_test_mode.patch
+	@$(call write_list,$(CHECKS_BUILD)/$@,+define+MEMORY_PORTS=$(MEMORY_PORTS) $(CHECK_DEFINES) $(CHECK_MODELS) \
+	    $(addprefix $(CHECKS_BUILD)/$@/,$(RTL_SOURCES)) $(CHECKS_DIR)/test_mode_tb.sv)
+	$(call run_fault,test-mode,$(CHECKS_BUILD)/$@,$(call SIMULATE,$(CHECKS_BUILD)/$@/files.f,test_mode_tb),memory enabled in test mode,bank read enables left on in test mode)

@@ -30,11 +30,7 @@ module reset_x_tb;
   logic echo_out_valid;
   logic [31:0] scan_out;
 
-`ifdef LANES
-  bfe #(.LANES(`LANES)) dut (
-`else
   bfe dut (
-`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .echo_clk(echo_clk),

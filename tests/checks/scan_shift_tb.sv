@@ -81,7 +81,8 @@ module scan_shift_tb;
     check();
   end
 
-  // memory enables, counted by the monitors bound to every macro
+  // memory enables, counted by the monitors bound to every macro port
+  int memory_ports = 0;
   int memory_enables = 0;
   int memory_edges = 0;
 
@@ -117,7 +118,12 @@ module scan_shift_tb;
     end
 
     $display("scan-shift: %0d chains, %0d cycles, %0d bits compared", CHAINS, CYCLES, compared);
-    $display("scan-shift: %0d macro clock edges, %0d with a memory enable not low", memory_edges, memory_enables);
+    $display("scan-shift: %0d macro ports, %0d macro clock edges, %0d with a memory enable not low", memory_ports,
+             memory_edges, memory_enables);
+    if (memory_ports != `MEMORY_PORTS) begin
+      $display("scan-shift: %0d macro ports watched, %0d expected", memory_ports, `MEMORY_PORTS);
+      errors++;
+    end
     if (memory_edges == 0) begin
       $display("scan-shift: memory enables were not seen, no macro clock edge");
       errors++;
@@ -142,6 +148,8 @@ module memory_enable_monitor (
   input logic enable
 );
 
+  initial scan_shift_tb.memory_ports++;
+
   always @(posedge clock) begin
     scan_shift_tb.memory_edges++;
     if (enable !== 1'b0) begin
@@ -155,6 +163,8 @@ endmodule
 
 bind RM_IHPSG13_2P_256x32_c2_bm_bist memory_enable_monitor read_port (.clock(A_CLK), .enable(A_MEN));
 bind RM_IHPSG13_2P_256x32_c2_bm_bist memory_enable_monitor write_port (.clock(B_CLK), .enable(B_MEN));
+bind RM_IHPSG13_2P_512x32_c2_bm_bist memory_enable_monitor read_port (.clock(A_CLK), .enable(A_MEN));
+bind RM_IHPSG13_2P_512x32_c2_bm_bist memory_enable_monitor write_port (.clock(B_CLK), .enable(B_MEN));
 bind RM_IHPSG13_1P_512x32_c2_bm_bist memory_enable_monitor port (.clock(A_CLK), .enable(A_MEN));
 bind RM_IHPSG13_1P_256x64_c2_bm_bist memory_enable_monitor port (.clock(A_CLK), .enable(A_MEN));
 bind RM_IHPSG13_1P_64x64_c2_bm_bist memory_enable_monitor port (.clock(A_CLK), .enable(A_MEN));

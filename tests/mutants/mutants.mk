@@ -2,7 +2,7 @@ MUTANTS_DIR := tests/mutants
 MUTANTS_BUILD ?= $(BUILD_ROOT)/mutants
 
 # the sign-off bench and the checks bound into the design, which the sign-off bench may not hold
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))') \
     tb/bfe_checks.sv
 BENCH_TOP := bfe_tb
 FAULT_CASE := +test=seam
@@ -17,7 +17,7 @@ define mutant_copy
 	rm -rf $(1) && mkdir -p $(1)
 	cp -r rtl $(1)/
 	patch -s -p1 -d $(1) < $(2)
-	@printf '%s\n' $(CHECK_MODELS) $(addprefix $(1)/,$(RTL_SOURCES)) $(BENCH_FILES) > $(1)/files.f
+	@printf '%s\n' $(CHECK_DEFINES) $(CHECK_MODELS) $(addprefix $(1)/,$(RTL_SOURCES)) $(BENCH_FILES) > $(1)/files.f
 endef
 
 # $(call run_bench_fault,folder,expected line,fault)
@@ -33,8 +33,8 @@ endef
 # every run of the sign-off bench in the simulator, on the RTL, with the internal checks
 bench-internal:
 	@mkdir -p $(MUTANTS_BUILD)/$@
-	@printf '%s\n' $(CHECK_MODELS) $(RTL_SOURCES) $(BENCH_FILES) > $(MUTANTS_BUILD)/$@/files.f
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(MUTANTS_BUILD)/$@/runs.txt
+	@printf '%s\n' $(CHECK_DEFINES) $(CHECK_MODELS) $(RTL_SOURCES) $(BENCH_FILES) > $(MUTANTS_BUILD)/$@/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["plusargs"]))' > $(MUTANTS_BUILD)/$@/runs.txt
 	@passed=0; failed=0; run=0; \
 	while read -r plusargs; do \
 	    run=$$((run + 1)); log=$(MUTANTS_BUILD)/$@/run$$run.log; status=0; \
@@ -49,7 +49,9 @@ bench-internal:
 
 # a memory enable stuck at 1 (table_enable, the sin/cos table of lane 0), a read enable stuck at 1
 # (overlap_read, the upper overlap half) or a table read sent for a repeated word (table_repeat), caught
-# by the memory access rule
+# by the memory access rule. The bank faults tie the read or the write port's enable pin to 1 at every bank
+# macro of either lane count (bank_read_pin, bank_write_pin) and leave the unit's enable as it is, so that
+# only the pin checks can catch them.
 memory-enable-fault:
 	$(call mutant_copy,$(MUTANTS_BUILD)/$@,$(MUTANTS_DIR)/$(MEMORY_FAULT).patch)
 	$(call run_bench_fault,$(MUTANTS_BUILD)/$@,.*: memory ,$(MEMORY_FAULT))
