@@ -268,7 +268,7 @@ DUTY_TEST ?= workload
 .PHONY: duty
 duty:
 	@mkdir -p $(DUTY_BUILD)
-	@printf '%s\n' $(CHECK_MODELS) $(RTL_SOURCES) $(BENCH_FILES) tb/bfe_duty.sv > $(DUTY_BUILD)/files.f
+	@printf '%s\n' $(CHECK_DEFINES) $(CHECK_MODELS) $(RTL_SOURCES) $(BENCH_FILES) tb/bfe_duty.sv > $(DUTY_BUILD)/files.f
 	@status=0; $(call SIMULATE,$(DUTY_BUILD)/files.f,$(BENCH_TOP)) +test=$(DUTY_TEST) > $(DUTY_BUILD)/sim.log 2>&1 || status=$$?; \
 	    if (( status != 0 )) || [[ "$$(grep -E '^BENCH (PASS|FAIL)' $(DUTY_BUILD)/sim.log | tail -n 1)" != "BENCH PASS" ]]; then \
 	        tail -n 20 $(DUTY_BUILD)/sim.log; echo "duty: FAIL, the bench did not pass (exit $$status)"; exit 1; fi
@@ -290,7 +290,9 @@ cases-check: cases
 
 CI_STEPS := cases-check test-addressing !test-addressing-fault function \
     bench-internal !memory-enable-fault !memory-enable-fault:MEMORY_FAULT=table_repeat !gated-clock-fault \
-    !gate-enable-fault !gate-enable-fault:GATE_FAULT=table_fill_valid !table-word-fault reset-x !reset-x-fault synth equivalence place \
+    !memory-enable-fault:MEMORY_FAULT=bank_read_pin !memory-enable-fault:MEMORY_FAULT=bank_write_pin \
+    !gate-enable-fault !gate-enable-fault:GATE_FAULT=table_fill_valid !table-word-fault reset-x !reset-x-fault \
+    test-mode-memory !test-mode-memory-fault synth equivalence place \
     equivalence:EQ_SOURCE=layout !gate-copies-fault early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
     scan-shift !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault \
     final route-check !route-check-fault equivalence:EQ_SOURCE=final power-sources-check !power-sources-check-fault \
@@ -301,7 +303,9 @@ CI_STEPS := cases-check test-addressing !test-addressing-fault function \
 # The derivative's own list, which ci runs beside the four-lane one: the bench, synthesis and equivalence, and
 # the flow through detailed routing with its checks.
 ifeq ($(LANES),2)
-CI_STEPS := bench synth equivalence place early floorplan-check !floorplan-check-fault final route-check \
+CI_STEPS := bench test-addressing !test-addressing-fault test-mode-memory !test-mode-memory-fault synth equivalence \
+    place early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault scan-shift \
+    !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault final route-check \
     !route-check-fault equivalence:EQ_SOURCE=final
 endif
 
@@ -329,7 +333,12 @@ define run_steps
 endef
 
 ifeq ($(LANES),2)
-SIGNOFF_STEPS := release equivalence equivalence:EQ_SOURCE=layout equivalence:EQ_SOURCE=final floorplan-check \
+SIGNOFF_STEPS := test-addressing !test-addressing-fault bench-internal !memory-enable-fault \
+    !memory-enable-fault:MEMORY_FAULT=table_repeat !memory-enable-fault:MEMORY_FAULT=bank_read_pin \
+    !memory-enable-fault:MEMORY_FAULT=bank_write_pin !gated-clock-fault !gate-enable-fault \
+    !gate-enable-fault:GATE_FAULT=table_fill_valid !table-word-fault reset-x !reset-x-fault test-mode-memory \
+    !test-mode-memory-fault beat-count-equivalence \
+    release equivalence equivalence:EQ_SOURCE=layout equivalence:EQ_SOURCE=final floorplan-check \
     route-check power-sources-check clock-slew clock-latency clock-layers reset-x-netlist:NETLIST_STAGE=final \
     scan-shift:NETLIST_STAGE=final echo-latency-netlist:NETLIST_STAGE=final handoff signoff-run power-split \
     !power-split-fault

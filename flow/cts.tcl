@@ -171,53 +171,106 @@ set leading [lmap inst [$block getInsts] {
   }
   set inst
 }]
+set lead_buffers {}
 foreach inst $leading {
   set pin [clock_pin $inst]
   set before [arrival $pin]
-  set first [lindex [lead_arrivals $inst] 0 1]
-  set net [[clock_pin $first] getNet]
+  set old [$pin getNet]
+  lassign [$pin getAvgXY] found x y
+
+  # the two banks of a pair face each other across their channel and share capture leaves, so the second
+  # takes the buffer of the first
+  set shared ""
+  foreach entry $lead_buffers {
+    lassign $entry output buffer_x buffer_y
+    if {abs($buffer_x - $x) + abs($buffer_y - $y) <= $lead_clock_share * $dbu} {
+      set shared $output
+      break
+    }
+  }
+  if {$shared ne ""} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq $old} {
+        $iterm disconnect
+        $iterm connect $shared
+      }
+    }
+    if {[llength [$old getITerms]] == 1} {
+      odb::dbInst_destroy [[net_driver $old] getInst]
+      odb::dbNet_destroy $old
+    }
+    estimate_parasitics -placement
+    puts [format "cts: clock of %s from %.3f to %.3f ns, on %s, %.3f ns ahead of its capture registers" \
+      [$inst getName] $before [arrival $pin] [$shared getName] [expr {[lindex [lead_arrivals $inst] 0 0] - [arrival $pin]}]]
+    continue
+  }
+
+  # the earliest capture register's leaf, or the next one with room under the fanout limit
+  set net NULL
+  foreach capture [lead_arrivals $inst] {
+    set leaf_net [[clock_pin [lindex $capture 1]] getNet]
+    if {[llength [$leaf_net getITerms]] <= $cts_cluster_size} {
+      set net $leaf_net
+      break
+    }
+  }
+  if {$net eq "NULL"} {
+    set net [net_above [[clock_pin [lindex [lead_arrivals $inst] 0 1]] getNet]]
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $lead_clock_buffer] clock_lead_$led]
   set output [odb::dbNet_create $block clock_lead_net_$led]
   $output setSigType CLOCK
   incr led
   [$buffer findITerm X] connect $output
-  set old [$pin getNet]
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] eq $old} {
       $iterm disconnect
       $iterm connect $output
     }
   }
-  lassign [$pin getAvgXY] found x y
   set box [$inst getBBox]
   set gap [expr {round(($macro_halo + 1.0) * $dbu)}]
-  $buffer setLocation $x [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + $gap : [$box yMin] - $gap}]
+  set buffer_y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + $gap : [$box yMin] - $gap}]
+  $buffer setLocation $x $buffer_y
   $buffer setPlacementStatus PLACED
+  lappend lead_buffers [list $output $x $buffer_y]
   if {[llength [$old getITerms]] == 1} {
     odb::dbInst_destroy [[net_driver $old] getInst]
     odb::dbNet_destroy $old
   }
 
-  # one net up the capture branch at a time
+  # one net up the capture branch at a time, past nets whose driver already has the fanout limit, and the
+  # lowest net that gives the lead, or else the one with the largest lead
   set input [$buffer findITerm A]
-  set chosen ""
+  set tried {}
   while {$net ne "NULL" && [net_driver $net] ne "NULL"} {
+    if {[llength [$net getITerms]] > $cts_cluster_size} {
+      set net [net_above $net]
+      continue
+    }
     $input disconnect
     $input connect $net
     estimate_parasitics -placement
     lassign [clock_arrivals $block] earliest latest
-    set lead [expr {[lindex [lead_arrivals $inst] 0 0] - [arrival $pin]}]
-    if {$chosen ne "" && [arrival $pin] < $latest - $table_clock_spread} {
-      $input disconnect
-      $input connect $chosen
+    if {[llength $tried] > 0 && [arrival $pin] < $latest - $table_clock_spread} {
       break
     }
-    set chosen $net
+    set lead [expr {[lindex [lead_arrivals $inst] 0 0] - [arrival $pin]}]
+    lappend tried [list $lead $net]
     if {$lead >= $lead_clock_margin} {
       break
     }
     set net [net_above $net]
   }
+  set chosen [lindex [lsort -real -index 0 $tried] end 1]
+  foreach entry $tried {
+    if {[lindex $entry 0] >= $lead_clock_margin} {
+      set chosen [lindex $entry 1]
+      break
+    }
+  }
+  $input disconnect
+  $input connect $chosen
   estimate_parasitics -placement
   puts [format "cts: clock of %s from %.3f to %.3f ns, fed from %s, %.3f ns ahead of its capture registers" \
     [$inst getName] $before [arrival $pin] [$chosen getName] [expr {[lindex [lead_arrivals $inst] 0 0] - [arrival $pin]}]]

@@ -210,10 +210,13 @@ global_route -start_incremental
 set cells [cell_places $block]
 set pins_before [net_pins $block]
 set table_arrivals [dict create]
-foreach inst [$block getInsts] {
+set early_macros [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $early_clock_masters} {
     continue
   }
+  set inst
+}]
+foreach inst $early_macros {
   set pin [clock_pin $inst]
   set before_arrival [arrival $pin]
   dict set table_arrivals [$inst getName] $before_arrival

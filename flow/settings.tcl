@@ -102,7 +102,8 @@ set table_clock_spread 0.5
 set early_clock_masters [list $table_master]
 # macros whose clock pins get a buffer of their own in the clock tree stage, ahead of their capture registers
 set lead_clock_masters {}
-set lead_clock_margin 0.2
+set lead_clock_margin 0.15
+set lead_clock_share 150.0
 set lead_clock_buffer sg13g2_buf_8
 set tie_cells {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 set tie_group_size 8
