@@ -18,3 +18,9 @@ set store_band 30.24
 # tree stage, and after routing they are brought forward again like the tables' where they lag.
 set lead_clock_masters [list $bank_master]
 set early_clock_masters [list $table_master $bank_master]
+
+# clock gate copies
+# A gate's registers lie closer together than at four lanes (the median distance from a gate's register
+# centre is 137 um against 196 um), and a reach of 200 um keeps most gates in one or two groups. Against
+# 100 um the copies fall from 384 to 158, the clock tree takes 1.1 mW less and the bank reads gain 0.1 ns.
+set gate_group_reach 200.0
