@@ -366,6 +366,38 @@ The chip connects each chain to a tester channel of its own, in chain order.
 Where it joins chains to save channels, it joins core_clk chains only, because chain 0 shifts on echo_clk and the block has no lockup latches.
 The memories have no BIST access from the ports, and their BIST pins are tied off.
 
+Two-lane derivative
+-------------------
+
+The two-lane derivative of release 1.3 is handed over from its own build with ``make handoff LANES=2``, which writes the same views into build/lanes2/handoff/ with a MANIFEST that names bfe_lanes2 and release 1.3.
+It is an alternative to the four-lane block, not a second engine beside it, and its top module and GDS cell are named ``bfe`` as well, so a chip takes one of the two.
+It differs from the four-lane block where this table says, and is the same everywhere else: ports and their edges, pin order, pin layers, supply pins on TopMetal1 straps at the same width and pitch, clocks, modes, constraints, grade, port budgets and the echo latency of two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - four-lane block (release 1.2)
+     - derivative bfe_lanes2 (release 1.3)
+   * - die
+     - 2586.24 x 1625.40 um
+     - 2179.20 x 1372.14 um
+   * - macros
+     - 15 (eight 2P 256x32 banks, four tables, two overlap halves, seam table)
+     - 9 (four 2P 512x32 banks, two tables, two overlap halves, seam table)
+   * - line interval, 2,048 points
+     - 7,408 cycles
+     - 14,576 cycles
+   * - pin positions
+     - input stream over the centre between the macro columns
+     - input stream over 1,186 um between the north tables, output stream over the centre; same order and edges
+   * - feed points
+     - signoff/power_sources.toml
+     - signoff/power_sources_lanes2.toml, for the same chip straps (10 um, each net every 100.8 um)
+   * - scan chains
+     - 32, chain 0 on echo_clk with 260 flip-flops, 401 or 402 on core_clk
+     - 32, chain 0 on echo_clk with 260 flip-flops, 274 or 275 on core_clk
+
 Known weaknesses
 ----------------
 

@@ -386,10 +386,13 @@ Releases
      - 0e20353
      - a seam packet of the header alone no longer sets the dropped mark, made as a metal-only ECO on the database of release 1.0
    * - 1.2
-     - this one
+     - 4406001
      - clock gates and table read skips from the power report of release 1.1, an earlier clock at the table macros, power recovery at the end of the flow, on a new database with the function of release 1.1
+   * - 1.3
+     - this one
+     - the two-lane derivative bfe_lanes2 on a database of its own, beside the four-lane block of release 1.2, whose final DEF this commit rebuilds byte for byte
 
-Each release is rebuilt and signed off from its own commit with ``make signoff SIGNOFF_ARGS=--release``.
+Each release is rebuilt and signed off from its own commit with ``make signoff SIGNOFF_ARGS=--release``, and the derivative of release 1.3 with ``make signoff LANES=2 SIGNOFF_ARGS=--release``.
 Release 1.1's change is part of the sources from release 1.2 on, in the packet decoder, the model and the seam case.
 At release 1.1 it stood as a patch that make applied to a copy of the sources, and an ECO stage tied one input pin of the dropped mark's next-state logic to a tie cell's net, so that no cell moved (run record Release 1.1 ECO).
 That stage and its edit plan remain in commit 0e20353.
@@ -708,9 +711,17 @@ The two-port 512x32 bank reads in 7.26 ns from A_CLK to A_DOUT at the slow corne
 A trial placement with timing on this floorplan (run record Two-lane derivative) read the four bank reads at +0.151 to +0.164 ns and the write side at +5.7 ns or more.
 As for the tables, the capture flip-flops are held at the bank pins through global placement.
 After the tree is built, in the first trial, the bank clock pins arrived 0.33 ns after their capture registers and the reads failed by up to 0.16 ns.
-The clock tree stage therefore gives each bank a clock buffer of its own at its clock pins, fed from the branch of its earliest capture register, so that both share the tree down to that net.
-The buffer climbs that branch one net at a time until the bank leads its capture registers by 0.2 ns at the slow corner, and never so high that the bank would arrive earlier than the tree's latest register less 0.5 ns.
-Feeding from the bank's own branch instead loaded a weak tree buffer, and the capture registers of the west banks became the tree's latest sinks, 0.4 ns later.
+The clock tree stage therefore gives each bank pair a clock buffer of its own beside the clock pins of its first bank, fed from the branch of that bank's earliest capture register, so that the banks and their capture registers share the tree down to that net.
+The buffer starts at the leaf of the earliest capture register, or at the next capture register's leaf where that one already drives the fanout limit of 8, and climbs one net at a time until the bank leads its capture registers by 0.15 ns at the slow corner.
+It never climbs so high that the bank would arrive earlier than the tree's latest register less 0.5 ns, and where no net gives the lead it takes the net with the largest.
+The second bank of the pair, whose clock pins lie within 150 um across the channel, takes the same buffer, because both banks share capture leaves and a buffer each overran a leaf's fanout limit.
+Feeding from the bank's own branch instead loaded a tree buffer of size 1, and the capture registers of the west banks became the tree's latest sinks, 0.4 ns later.
+In the release layout the banks lead their capture registers by 0.21 to 0.27 ns after the clock tree stage (run record Two-lane derivative).
 After routing, the ECO stage brings a bank forward again where it lags, by the table step.
 Both ports of a bank share one clock pin net, so the earlier clock also moves the write port, whose inputs have several nanoseconds of setup slack to spare and gain hold.
 The read-to-write count and the line interval are unchanged, and no microarchitecture change was needed.
+
+The clock gates stand beside their register groups as in the four-lane block, with a reach of 200 um.
+A gate's registers lie closer together than at four lanes, a median of 137 um from their centre against 196 um, so 200 um keeps most gates in one or two groups.
+Against 100 um this gives 158 copies instead of 384, 1.1 mW less clock tree power and 0.1 ns more setup slack at the bank reads, because the tree is shallower.
+The copies cost 1.6 mW of clock tree power against none.

@@ -270,7 +270,7 @@ manifest_lib = $(PNR) flow/timing_model.tcl (write_timing_model, the $(call view
 manifest_sdc = $(PNR) flow/write_sdc.tcl (write_sdc, mode $(1) of $(SDC), corners $(HANDOFF_CORNERS))
 
 $(HANDOFF_DIR)/MANIFEST: flow/handoff.mk $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_PASSES)
-	@{ printf '%s\n%s\n\n' "bfe release $(VERSION), routed, for chip integration" "$(HANDOFF_RELEASE_NOTE)"; \
+	@{ printf '%s\n%s\n\n' "$(SIGNOFF_NAME) release $(VERSION), routed, for chip integration" "$(HANDOFF_RELEASE_NOTE)"; \
 	   printf '%-19s %s\n' \
 	    bfe.gds "$(RELEASE_GDS), from make release: $(GDS_PYTHON) flow/gds.py" \
 	    bfe.v "$(RELEASE_NETLIST) without fill cells, from make release: $(PNR) $(HANDOFF_FINAL_STAGE)" \
@@ -280,7 +280,7 @@ $(HANDOFF_DIR)/MANIFEST: flow/handoff.mk $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(HA
 	    $(foreach mode,$(HANDOFF_MODES),bfe_$(mode).sdc "$(call manifest_sdc,$(mode))") \
 	    grade.sdc "$(GRADE_SDC), from make grade: python3 grade/grade.py" \
 	    clock_ndr.tcl "$(CLOCK_NDR), from make grade: python3 grade/grade.py" \
-	    pin_order.txt "$(HANDOFF_PIN_ORDER), from make floorplan: $(PNR) flow/floorplan.tcl" \
+	    pin_order.txt "$(HANDOFF_PIN_ORDER), from make floorplan: $(PNR) flow/floorplan$(VARIANT).tcl" \
 	    scan_chains.txt "$(HANDOFF_SCAN_CHAINS), from make place: $(PNR) flow/scan_stitch.tcl" \
 	    clock_layers.rpt "$(CLOCK_LAYERS_REPORT), from make clock-layers"; \
 	   printf '\n%s\n' "checks passed: make handoff-liberty-check handoff-corners-check handoff-lef-check handoff-sdc-check chip-trial"; \

@@ -180,3 +180,48 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      - 0
      - 0
      - 1.607
+   * - :doc:`lanes2`
+     - before 5c4f97a
+     - derivative run a, global route
+     - -0.121 (clock tree)
+     - -6.291
+     - +0.113 / +0.100
+     - 4
+     -
+     -
+   * - :doc:`lanes2`
+     - before 5c4f97a
+     - derivative run d, ECO stage
+     - -0.117
+     - -1.824
+     - +0.277 / +0.101
+     - 0
+     - 0
+     -
+   * - :doc:`lanes2`
+     - 5c4f97a
+     - derivative run e, ECO stage and sign-off slack
+     - +0.154 (sign-off +0.170)
+     - 0
+     - +0.299 / +0.104 (sign-off fast +0.043)
+     - 0
+     - 0
+     -
+   * - :doc:`lanes2`
+     - b0a7d34
+     - derivative run h, ECO stage and sign-off slack
+     - +0.077 (sign-off +0.074)
+     - 0
+     - +0.315 / +0.100 (sign-off fast +0.008)
+     - 0
+     - 0
+     -
+   * - :doc:`lanes2`
+     - da5f5ab
+     - derivative release layout, run i and the record run
+     - +0.179 (func, slow)
+     - 0
+     - +0.361 / +0.024 (func)
+     - 0
+     - 0
+     - 1.049

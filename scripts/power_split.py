@@ -354,7 +354,7 @@ def trace_clocks(netlist, cells, ports):
             return 'constant'
         if info.gate:
             source = connections[info.clock_pins[0]]
-        elif len(info.inputs) == 1 and info.function.get(pin, '').replace(' ', '') in (info.inputs[0], '!' + info.inputs[0], info.inputs[0] + "'"):
+        elif len(info.inputs) == 1 and re.sub(r'[\s()]', '', info.function.get(pin, '')) in (info.inputs[0], '!' + info.inputs[0], info.inputs[0] + "'"):
             source = connections[info.inputs[0]]
         else:
             logic_on_clock.add(name)
