@@ -389,7 +389,7 @@ Releases
      - 4406001
      - clock gates and table read skips from the power report of release 1.1, an earlier clock at the table macros, power recovery at the end of the flow, on a new database with the function of release 1.1
    * - 1.3
-     - this one
+     - cc8fb9e
      - the two-lane derivative bfe_lanes2 on a database of its own, beside the four-lane block of release 1.2, whose final DEF this commit rebuilds byte for byte
 
 Each release is rebuilt and signed off from its own commit with ``make signoff SIGNOFF_ARGS=--release``, and the derivative of release 1.3 with ``make signoff LANES=2 SIGNOFF_ARGS=--release``.

@@ -336,3 +336,37 @@ Not run
 
 The kit's extra DRC rules on a copy of the release layout are recorded in the run record Extra DRC rules.
 No scan capture test was run, and the decks take the SRAM macros as black boxes.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit cc8fb9e: the four-lane block of release 1.2 and the derivative, each rebuilt and signed off from a clean clone of that commit with an empty HOME.
+
+``make signoff LANES=2 SIGNOFF_ARGS=--release`` (39 min 36 s) rebuilt the derivative with a final DEF byte for byte that of its record run (sha256 13df589aa07026b547bb65cf0f082ff57d8fa8134c8cc2a2c3dafde211067059) and ended:
+
+::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bfe_lanes2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    power-split: 89.317 mW split against 89.317 mW signed off, written to build/lanes2/power/split.txt
+    power-split-fault: the split failed on the changed instance power, as it must
+    signoff: 33 passed, 0 listed in signoff/pending, 0 failed
+
+``make signoff SIGNOFF_ARGS=--release`` (52 min 35 s) rebuilt the four-lane block with a final DEF byte for byte that of release 1.2 (sha256 50631fe682be4a64b7788c5d0b757eee7a399b89a36063ee9a24b7681499233b, the same in the release 1.2 build of commit 4406001 and in this one) and ended:
+
+::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    power-split-fault: the split failed on the changed instance power, as it must
+    signoff: 18 passed, 0 listed in signoff/pending, 0 failed
+
+CI passed in a clean clone of commit cc8fb9e with an empty HOME in 32 min 34 s, with the two lists side by side:
+
+::
+
+    [bfe_lanes2] ci: 22 passed, 0 listed in signoff/pending, 0 failed
+    [bfe] ci: 51 passed, 0 listed in signoff/pending, 0 failed
