@@ -334,8 +334,8 @@ Its four banks take 66 % of the eight banks' power at about half the access rate
 Not run
 -------
 
-The kit's extra DRC rules on a copy of the release layout are recorded in the run record Extra DRC rules.
-No scan capture test was run, and the decks take the SRAM macros as black boxes.
+The kit's extra DRC rules passed with no marker on a copy of the release layout in 10,507 s (run record Extra DRC rules).
+The density rules and a scan capture test were not run, and the decks take the SRAM macros as black boxes.
 
 Release 1.3
 -----------
