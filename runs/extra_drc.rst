@@ -32,6 +32,17 @@ On the release layout (run record Release 1.0), the flow's layout of commit 619d
 The decks do not look inside the kit's macros, so a marker there could not have been reported.
 The normal sign-off runs leave the extra rules out.
 
+On a copy of release 1.2's layout (final DEF sha256 50631fe6..., the layout of commit 4406001 that release 1.3 rebuilds), the same run with ``signoff/bfe_extra_rules.toml`` took 17,042 s, the maximal deck alone 14,278 s, and passed with no marker:
+
+::
+
+    Number of DRC errors for maximum rule set: 0
+    PASS  drc          3 of 3 items passed, 17042 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+It ran on one core beside the derivative's layout, sign-off and CI runs, which is why it took over twice as long as on release 1.0.
+
 On a copy of the two-lane derivative's release layout (final DEF sha256 13df589a..., the layout of commit da5f5ab that release 1.3 rebuilds), ``signoff run signoff/bfe_lanes2_extra_rules.toml --only drc -D layout=COPY -j 1`` took 10,507 s, the maximal deck alone 8,778 s, and passed with no marker:
 
 ::

@@ -379,3 +379,9 @@ Not done or not checked
 * The power figures rest on the typical-only power model of the SRAM macros and leave glitches out, as the sign-off power check notes.
 * The density rules and the kit's extra DRC rules were not run on this layout.
 * No scan capture test was run.
+
+Extra DRC rules
+---------------
+
+The kit's extra DRC rules ran later on a copy of the release layout, ``signoff run signoff/bfe_extra_rules.toml --only drc -D layout=COPY -j 1``, and passed with no marker in 17,042 s (run record Extra DRC rules).
+The density rules were not run.
