@@ -377,7 +377,7 @@ Not done or not checked
 * The gate copies cost 4.9 mW of clock tree power against the first layout. A wider grouping, with fewer copies and longer gated branches, was not tried.
 * Table 0's clock stays where the tree put it, because its nearest earlier feed would widen the tree's spread beyond 0.5 ns.
 * The power figures rest on the typical-only power model of the SRAM macros and leave glitches out, as the sign-off power check notes.
-* The density rules and the kit's extra DRC rules were not run on this layout.
+* The density rules were not run on this layout, and the kit's extra DRC rules ran only later (section Extra DRC rules).
 * No scan capture test was run.
 
 Extra DRC rules
