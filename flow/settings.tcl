@@ -70,8 +70,10 @@ set place_density 0.70
 set setup_margin 0.2
 set region_utilization_limit 70.0
 # a clock gate's registers are grouped within this many um of a group's centre, and a group with fewer
-# registers than gate_group_least joins the nearest other group of that gate if one lies within twice that
-set gate_group_reach 100.0
+# registers than gate_group_least joins the nearest other group of that gate if one lies within twice that.
+# At 250 um the farthest registers stood 505 um from their gate, and a bank's gated branch missed the sink
+# transition.
+set gate_group_reach 200.0
 set gate_group_least 4
 
 # scan chains

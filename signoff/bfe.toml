@@ -15,15 +15,15 @@ gds = "build/flow/final.gds"
 [decks]
 extra_rules = false
 
-# targets of release 1.2: 10 % below release 1.1's 193.1 mW, no setup margin given away against release 1.1's
-# +0.138 ns, and no cycle added to the line interval
+# targets of release 1.4: less power than release 1.2's 154.17 mW, with its setup slack of +0.167 ns and
+# line interval kept
 [[goal]]
 figure = "power_mw"
-max = 173.7
+max = 154.17
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.138
+min = 0.167
 
 [[goal]]
 figure = "bench_line_interval_cycles"
