@@ -283,22 +283,34 @@ duty:
 	@echo "duty: $(DUTY_GROUPS) groups written to $(BUILD_ROOT)/power/duty.txt"
 
 # continuous integration
-.PHONY: cases-check ci clean
-cases-check: cases
-	git diff --exit-code -- tests/cases
-	test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)"
+.PHONY: cases-check ci ci-layout ci-rtl clean
+# the cases are written to the build tree and compared there, since the derivative's bench reads tests/cases
+# while this list runs
+CASES_BUILD := $(BUILD_ROOT)/cases
 
-CI_STEPS := cases-check test-addressing !test-addressing-fault function \
-    bench-internal !memory-enable-fault !memory-enable-fault:MEMORY_FAULT=table_repeat !gated-clock-fault \
+cases-check:
+	rm -rf $(CASES_BUILD)
+	$(PYTHON) model/make_cases.py --out $(CASES_BUILD) > /dev/null
+	diff -r tests/cases $(CASES_BUILD)
+	@echo "cases-check: tests/cases matches its generator"
+
+# The four-lane block runs two lists side by side: the layout list from synthesis to the hand-off views, started
+# first as the longer one, and the RTL list of simulations and bound checks. No step of the RTL list has a
+# prerequisite in the grade, build/synth, build/flow or build/eq, so the two never rebuild one output at once.
+CI_LAYOUT_STEPS := synth equivalence place equivalence:EQ_SOURCE=layout !gate-copies-fault early floorplan-check \
+    !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault scan-shift !scan-shift-fault !scan-shift-memory-fault \
+    echo-latency-netlist !echo-latency-netlist-fault final route-check !route-check-fault equivalence:EQ_SOURCE=final \
+    power-sources-check !power-sources-check-fault clock-slew !clock-slew-fault clock-latency !clock-latency-fault \
+    clock-layers !clock-layers-fault handoff !handoff-liberty-check-fault !handoff-corners-check-fault \
+    !handoff-lef-check-fault !handoff-lef-obstruction-fault !chip-trial-fault !handoff-sdc-check-fault
+
+# The function step takes 4 jobs here instead of SIGNOFF_THREADS. The layout list and the derivative's list
+# beside it hold 4 threads each and 8 while routing, and 4 more keep the three lists near the machine's 15 cores.
+CI_RTL_STEPS := cases-check test-addressing !test-addressing-fault function:SIGNOFF_THREADS=4 bench-internal \
+    !memory-enable-fault !memory-enable-fault:MEMORY_FAULT=table_repeat !gated-clock-fault \
     !memory-enable-fault:MEMORY_FAULT=bank_read_pin !memory-enable-fault:MEMORY_FAULT=bank_write_pin \
     !gate-enable-fault !gate-enable-fault:GATE_FAULT=table_fill_valid !table-word-fault reset-x !reset-x-fault \
-    test-mode-memory !test-mode-memory-fault synth equivalence place \
-    equivalence:EQ_SOURCE=layout !gate-copies-fault early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault \
-    scan-shift !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault \
-    final route-check !route-check-fault equivalence:EQ_SOURCE=final power-sources-check !power-sources-check-fault \
-    clock-slew !clock-slew-fault clock-latency !clock-latency-fault clock-layers !clock-layers-fault \
-    handoff !handoff-liberty-check-fault !handoff-corners-check-fault !handoff-lef-check-fault !handoff-lef-obstruction-fault !chip-trial-fault \
-    !handoff-sdc-check-fault
+    test-mode-memory !test-mode-memory-fault
 
 # The derivative's own list, which ci runs beside the four-lane one: the bench, synthesis and equivalence, and
 # the flow through detailed routing with its checks.
@@ -322,7 +334,9 @@ define run_steps
 	    target=$${step#!}; target=$${target%%:*}; \
 	    words=""; if [[ $$step == *:* ]]; then words=$${step#*:}; fi; \
 	    echo "$(1): make $$target $$words"; \
+	    start=$$SECONDS; \
 	    if $(MAKE) --no-print-directory $$target $$words; then outcome=0; else outcome=1; fi; \
+	    echo "$(1): $$step took $$((SECONDS - start)) s"; \
 	    if [[ $$step == !* ]]; then outcome=$$((1 - outcome)); fi; \
 	    if (( outcome == 0 )); then passed=$$((passed + 1)); \
 	    elif grep -qE "^$$target[[:space:]]" signoff/pending; then listed=$$((listed + 1)); echo "$(1): LISTED $$step (signoff/pending)"; \
@@ -344,8 +358,25 @@ SIGNOFF_STEPS := test-addressing !test-addressing-fault bench-internal !memory-e
     !power-split-fault
 endif
 
+# each list's lines carry its name, and ci fails when either list fails
+ifeq ($(LANES),4)
+ci:
+	@status=0; \
+	( $(MAKE) --no-print-directory ci-layout 2>&1 | sed -u 's/^/[layout] /' ) & layout=$$!; \
+	( $(MAKE) --no-print-directory ci-rtl 2>&1 | sed -u 's/^/[rtl] /' ) & rtl=$$!; \
+	wait $$layout || status=1; \
+	wait $$rtl || status=1; \
+	exit $$status
+
+ci-layout:
+	$(call run_steps,ci,$(CI_LAYOUT_STEPS))
+
+ci-rtl:
+	$(call run_steps,ci,$(CI_RTL_STEPS))
+else
 ci:
 	$(call run_steps,ci,$(CI_STEPS))
+endif
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))

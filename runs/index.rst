@@ -225,3 +225,12 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      - 0
      - 0
      - 1.049
+   * - :doc:`ci_time`
+     - 80671bb with the two four-lane CI lists
+     - CI in 17 min 48 s (32 min 34 s before), addressing fault target on a build that does not compile
+     -
+     -
+     -
+     -
+     -
+     -

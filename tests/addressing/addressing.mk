@@ -5,9 +5,11 @@ ADDRESSING_BUILD ?= $(BUILD_ROOT)/addressing
 ifeq ($(LANES),4)
 ADDRESSING_LIST := $(ADDRESSING_DIR)/files.f
 ADDRESSING_DEFINES :=
+ADDRESSING_LANE_COUNTS := 4 2
 else
 ADDRESSING_LIST := $(ADDRESSING_BUILD)/files.f
 ADDRESSING_DEFINES := +define+ADDRESSING_LANES=$(LANES)
+ADDRESSING_LANE_COUNTS := $(LANES)
 endif
 
 .PHONY: test-addressing test-addressing-simulator test-addressing-verilator test-addressing-fault
@@ -28,15 +30,29 @@ test-addressing-verilator: $(ADDRESSING_LIST)
 	  -Mdir $(ADDRESSING_BUILD)/verilator
 	$(ADDRESSING_BUILD)/verilator/Vtb
 
-# the bank fold is cut down to the low address bits, which keeps the mapping
-# one to one but puts both operands of many butterflies into one bank, so this
-# target must fail and shows that the bench catches a bank conflict
+# the bank fold cut down to the low address bits, which keeps the mapping one to one but puts both operands
+# of many butterflies into one bank. This target fails when the simulation fails and the testbench counts bank
+# conflicts at every lane count it runs, and passes otherwise, so that ci can invert it. A fault that
+# cannot be planted passes too, so that a changed fold line is never taken for a caught conflict.
+ADDRESSING_FAULT_DIR := $(ADDRESSING_BUILD)/fault
+ADDRESSING_FAULT_LOG := $(ADDRESSING_FAULT_DIR)/sim.log
+
 test-addressing-fault:
-	$(if $(SIMULATE),,$(error SIMULATE is not defined, include the tool settings first))
-	mkdir -p $(ADDRESSING_BUILD)/fault
-	sed 's/bank\[position % BANK_BITS\] = bank\[position % BANK_BITS\] ^ address\[position\];/bank = address[BANK_BITS-1:0];/' \
-	  rtl/bfe_address_gen.sv > $(ADDRESSING_BUILD)/fault/bfe_address_gen.sv
-	! cmp -s rtl/bfe_address_gen.sv $(ADDRESSING_BUILD)/fault/bfe_address_gen.sv
-	printf '%s\n' $(ADDRESSING_DEFINES) $(ADDRESSING_BUILD)/fault/bfe_address_gen.sv $(ADDRESSING_DIR)/tb.sv \
-	  > $(ADDRESSING_BUILD)/fault/files.f
-	$(call SIMULATE,$(ADDRESSING_BUILD)/fault/files.f,tb)
+	@mkdir -p $(ADDRESSING_FAULT_DIR) && \
+	    sed 's/bank\[position % BANK_BITS\] = bank\[position % BANK_BITS\] ^ address\[position\];/bank = address[BANK_BITS-1:0];/' \
+	    rtl/bfe_address_gen.sv > $(ADDRESSING_FAULT_DIR)/bfe_address_gen.sv && \
+	    ! cmp -s rtl/bfe_address_gen.sv $(ADDRESSING_FAULT_DIR)/bfe_address_gen.sv \
+	    || { echo "$@: the bank fold could not be cut in a copy of rtl/bfe_address_gen.sv, no fault planted"; exit 0; }; \
+	    printf '%s\n' $(ADDRESSING_DEFINES) $(ADDRESSING_FAULT_DIR)/bfe_address_gen.sv $(ADDRESSING_DIR)/tb.sv \
+	    > $(ADDRESSING_FAULT_DIR)/files.f; \
+	    status=0; $(call SIMULATE,$(ADDRESSING_FAULT_DIR)/files.f,tb) > $(ADDRESSING_FAULT_LOG) 2>&1 || status=$$?; \
+	    grep -E '^addressing ' $(ADDRESSING_FAULT_LOG) || true; \
+	    reported=0; \
+	    for lanes in $(ADDRESSING_LANE_COUNTS); do \
+	        if grep -E '^addressing lanes='$$lanes': .*, [1-9][0-9]* bank conflicts$$' \
+	            $(ADDRESSING_FAULT_LOG) > /dev/null; then reported=$$((reported + 1)); fi; \
+	    done; \
+	    if (( status != 0 && reported == $(words $(ADDRESSING_LANE_COUNTS)) )); then \
+	        echo "$@: the testbench reported the bank conflict, as it must"; exit 1; fi; \
+	    tail -n 20 $(ADDRESSING_FAULT_LOG); \
+	    echo "$@: the bank conflict was not reported at every lane count (exit $$status, $(ADDRESSING_FAULT_LOG))"

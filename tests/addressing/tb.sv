@@ -138,6 +138,7 @@ module addressing_check #(
   int         pass_length  [MAX_PASSES];
   bit         pass_seen    [MAX_PASSES][2048];
   int         operation_count;
+  int         conflicts;
   int         current_pass_id;
 
   task automatic fail(input string message);
@@ -212,6 +213,7 @@ module addressing_check #(
     void'($urandom(SEED + LANES));
     done            = 1'b0;
     errors          = 0;
+    conflicts       = 0;
     current_pass_id = 0;
     issue_valid     = 1'b0;
     issue_pass      = PASS_LOAD;
@@ -253,8 +255,8 @@ module addressing_check #(
       if (pass_samples[pass_id] != pass_length[pass_id])
         fail($sformatf("pass %0d touched %0d of %0d addresses", pass_id,
                        pass_samples[pass_id], pass_length[pass_id]));
-    $display("addressing lanes=%0d: %0d lines, %0d passes, %0d operations, %0d errors",
-             LANES, LINES, current_pass_id, operation_count, errors);
+    $display("addressing lanes=%0d: %0d lines, %0d passes, %0d operations, %0d errors, %0d bank conflicts",
+             LANES, LINES, current_pass_id, operation_count, errors, conflicts);
     done = 1'b1;
   end
 
@@ -336,8 +338,10 @@ module addressing_check #(
             if (!operation.active[slot] || operation.pass == PASS_LOAD)
               continue;
             bank = int'(read_select[slot*BANK_BITS +: BANK_BITS]);
-            if (used[bank])
+            if (used[bank]) begin
+              conflicts++;
               fail($sformatf("two operands read from bank %0d", bank));
+            end
             used[bank] = 1'b1;
             if (!bank_read[captured][bank])
               fail($sformatf("operand %0d selects bank %0d, which was not read", slot, bank));
