@@ -3,9 +3,9 @@ Integration notes
 
 ``bfe`` is handed over as one flat hard block on IHP SG13G2, with 605 signal pins on its four edges and its supplies VDD and VSS on TopMetal1 straps.
 The chip carries two engines, one per polarization channel, and the second reuses this database unchanged.
-The figures below come from the routed layout of release 1.2, which the flow of this commit builds, and each table or sentence names its run.
-Release 1.2 keeps the outline, the pins and their order, the macro places and the power grid of releases 1.0 and 1.1, so the abstract's boundary is unchanged, while its clock tree, placement and wiring are new.
-Its function at the ports is that of release 1.1 (run record Release 1.2).
+The figures below come from the routed layout of release 1.4, which the flow of this commit builds, and each table or sentence names its run.
+Release 1.4 keeps the outline, the pins and their order, the macro places and the power grid of releases 1.0 to 1.2, so the abstract's boundary is unchanged, while its clock tree, placement and wiring are new.
+Its function at the ports is that of releases 1.1 and 1.2 (run records Release 1.2 and Release 1.4).
 
 Views
 -----
@@ -189,7 +189,7 @@ The block takes half of it and leaves the other half to the chip's grid above th
      - run
    * - block, from the TopMetal2 crossings to the cells
      - 1 % (12 mV)
-     - 0.22 % (2.63 mV) on VDD and 0.18 % (2.14 mV) on VSS, typical corner, bench workload
+     - 0.22 % (2.67 mV) on VDD and 0.21 % (2.47 mV) on VSS, typical corner, bench workload
      - whole sign-off run that wrote runs/signoff.csv, fed at the 430 and 429 points of power_sources.toml
    * - chip, from its supplies to the crossings
      - 1 % (12 mV)
@@ -231,37 +231,37 @@ Each has its own tree inside the block, so the chip's tree ends at the block's c
      - spread (ns)
    * - core_clk
      - slow
-     - 1.656
-     - 2.049
-     - 0.393
+     - 1.813
+     - 2.177
+     - 0.364
    * - core_clk
      - typical
-     - 1.069
-     - 1.310
-     - 0.241
+     - 1.150
+     - 1.398
+     - 0.247
    * - core_clk
      - fast
-     - 0.722
-     - 0.869
-     - 0.147
+     - 0.758
+     - 0.941
+     - 0.183
    * - echo_clk
      - slow
-     - 1.259
-     - 1.433
-     - 0.174
+     - 1.202
+     - 1.407
+     - 0.205
    * - echo_clk
      - typical
-     - 0.811
-     - 0.931
-     - 0.120
+     - 0.788
+     - 0.926
+     - 0.138
    * - echo_clk
      - fast
-     - 0.548
-     - 0.637
-     - 0.089
+     - 0.547
+     - 0.642
+     - 0.095
 
 Shift mode reads the same figures, because it uses the same trees.
-The worst clock transition is 0.269 ns on core_clk and 0.366 ns on echo_clk, both at the slow corner (make clock-slew).
+The worst clock transition is 0.338 ns on core_clk and 0.408 ns on echo_clk, both at the slow corner (make clock-slew).
 The table macros' clock pins are fed from higher up the tree than their neighbours (plan, section Clock trees), so a table's clock is among the earliest of the block.
 
 Resets
@@ -328,7 +328,7 @@ The sign-off command extracts the layout once and scales the capacitance of ever
 To repeat that, the chip reads bfe.spef at the slow and fast corners with the same scaling, for example from copies whose C_UNIT line reads 1.12 PF and 0.88 PF.
 
 Each model is written in a session with its corner and mode alone, from the constraints without the driving cell, and must be timed at the chip with propagated clocks and the grade's derates.
-Setup and hold arcs then equal the block's flat timing on bfe.spef, and clock-to-output arcs read 3 to 14 ps above it, because the chip derates the block's wires as cells (sample ports of the corners check, make handoff on the routed layout).
+Setup and hold arcs then equal the block's flat timing on bfe.spef, and clock-to-output arcs read 4 to 13 ps above it, because the chip derates the block's wires as cells (sample ports of the corners check, make handoff on the routed layout).
 The shift models keep the arcs of the functional ports, because the data pins of the scan flip-flops stay timed while scan_en is held at 1.
 
 Scan
@@ -377,7 +377,7 @@ It differs from the four-lane block where this table says, and is the same every
    :header-rows: 1
 
    * - item
-     - four-lane block (release 1.2)
+     - four-lane block (release 1.4)
      - derivative bfe_lanes2 (release 1.3)
    * - die
      - 2586.24 x 1625.40 um

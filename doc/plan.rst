@@ -279,21 +279,24 @@ The constraints are read again once the tree is built, with propagated clocks, s
 Every register keeps its cell and place once the tree is built (do-not-touch), because timing repair after the tree upsized registers in the bank channels, the legalizer moved them up to 110 um from their leaf buffers, and they became the tree's latest sinks by 0.2 ns with a clock transition of 0.41 ns at the typical corner.
 Synthesis gives each enable one clock gate, however far apart its registers are placed, and the placer puts the gate beside its enable logic, in release 1.2's first layout on average 210 um from the centre of its registers.
 A gate's registers can lie far apart: a blender stage stands at both overlap stores, 2 mm apart.
-Detailed placement therefore splits the registers of each gate into groups by their legal places, each within 100 um of its running centre, and gives every group its own copy of the gate on the same clock, enable and test enable.
-A group of fewer than 4 registers joins the nearest other group of its gate if that lies within 200 um.
+Detailed placement therefore splits the registers of each gate into groups by their legal places, each within 200 um of its running centre, and gives every group its own copy of the gate on the same clock, enable and test enable.
+A group of fewer than 4 registers joins the nearest other group of its gate if that lies within 400 um.
 Each gate is placed at the register nearest its group's centre, because a centre can fall on a macro's halo, from where legalization moved one gate 140 um away.
 Only the last one or two tree levels then run behind a gate, and the tree balances the gated branches against the free ones.
 The sign-off command's equivalence checks read the copies as they are, and the project's own equivalence run folds each copy into its original once its clock, enable and test enable are shown to reach the original's nets through buffers.
-The copies cost clock power, because the part of the tree that always runs reaches every copy: in the release layout the clock tree takes 18.8 mW against 13.9 mW with the gates beside their enable logic (run record Release 1.2).
+The copies cost clock power, because the part of the tree that always runs reaches every copy, while a wider group lengthens the branch behind its gate, which many gates open in nearly every cycle.
+The reach of 200 um follows the registers' spread: before the copies are made, the median over gates of each gate's median register distance from its register centre is 196 um.
+In release 1.4 the 111 gates become 340, every register lies within 374 um of its gate and the clock tree takes 14.5 mW, against 695 gates and 18.8 mW at a reach of 100 um in release 1.2 and 13.9 mW with the gates beside their enable logic.
+At 250 um the clock tree took 15.3 mW, and a bank's capture registers 505 um from their gate got a clock transition of 0.66 ns (run record Release 1.4).
 Moving each gate to the centre of all its registers was tried first: global routing overflowed by 10 tracks, because each gate's enable net grew by about 200 um.
 
 A sin/cos table's read takes 7.1 ns of the 8.0 ns cycle at the slow corner with the late derates, and its data goes straight into capture registers at the macro pins.
 Those registers now hang below the table's capture gate, whose branch the tree builds shallower than the macro's, and on routed wires the table's clock arrived up to 0.25 ns after the earliest register of the tree, which left table 0's read at +0.077 ns in a sign-off trial.
 After routing, the ECO stage therefore feeds the buffer at each table's clock pin from a net higher up its branch: the lowest net whose arrival brings the pin to within 0.05 ns of the tree's earliest register arrival at the slow corner, among nets that pass within 300 um of that buffer, and the few nets that this touches are routed again.
 A table whose feed would arrive earlier than the latest register less 0.5 ns, with 0.05 ns to spare, keeps its clock, and the whole step is taken back if the tree's spread of late arrivals still exceeds 0.5 ns, 0.1 ns inside the specification's skew of 0.6 ns.
-In release 1.2 tables 1 to 3 arrive 0.18 to 0.21 ns earlier, and table 0 keeps its clock, because its nearest earlier feed would bring it to 1.54 ns against a latest register at 2.05 ns; its read has 0.2 ns to spare in the layout stages.
+In release 1.4 tables 1 to 3 arrive 0.15 to 0.20 ns earlier, and table 0 keeps its clock, which the tree already brings to within 0.05 ns of its earliest register.
 An earlier macro clock costs setup slack at the table's address and data inputs, which have several nanoseconds to spare, and helps their hold.
-The figures of the release layout are in the run record Release 1.2.
+The figures of the release layout are in the run record Release 1.4.
 
 The layout stages repair toward margins that cover the difference between their own timing and sign-off's.
 Setup is repaired to 0.2 ns, because sign-off read a reset recovery 0.23 ns and a bank read 0.18 ns below the layout stages' figures, both on long wires at the slow corner.
@@ -301,9 +304,9 @@ Hold is repaired to 0.1 ns at the slow and fast corners, and to 0.15 ns at the m
 Sign-off read the seam table's inputs 0.11 ns below the layout stages' figure, with the macro clock 0.2 ns behind the registers' clock, and the echo input registers 0.12 ns below it, since their port budget counts from the clock of the east echo registers.
 Transition keeps a margin of 30 % and load one of 15 %, because sign-off scales the slow corner's capacitance by 1.12 and read a hold cell's input transition 25 % above the layout stages' figure.
 
-The routed trees of release 1.2 (commit 6047576) have 1,477 nets above the leaf level.
-At the slow corner core_clk arrives at its registers and macro clock pins between 1.656 ns and 2.049 ns and echo_clk between 1.259 and 1.433 ns, with a worst clock transition of 0.269 and 0.366 ns, as ``make clock-latency`` and ``make clock-slew`` read.
-The echo_clk figure covers both echo stages, the west and the east one, whose arrivals differ by at most that spread of 0.174 ns.
+The routed trees of release 1.4 have 1,022 nets above the leaf level.
+At the slow corner core_clk arrives at its registers and macro clock pins between 1.813 ns and 2.177 ns and echo_clk between 1.202 and 1.407 ns, with a worst clock transition of 0.338 and 0.408 ns, as ``make clock-latency`` and ``make clock-slew`` read.
+The echo_clk figure covers both echo stages, the west and the east one, whose arrivals differ by at most that spread of 0.205 ns.
 
 Memories
 --------
@@ -373,26 +376,7 @@ At 62 % starting utilization that gives the fixed outline: a core of 2566.08 x 1
 Releases
 --------
 
-.. list-table::
-   :header-rows: 1
-
-   * - release
-     - commit
-     - change
-   * - 1.0
-     - 7233fb6
-     - the first signed-off database
-   * - 1.1
-     - 0e20353
-     - a seam packet of the header alone no longer sets the dropped mark, made as a metal-only ECO on the database of release 1.0
-   * - 1.2
-     - 4406001
-     - clock gates and table read skips from the power report of release 1.1, an earlier clock at the table macros, power recovery at the end of the flow, on a new database with the function of release 1.1
-   * - 1.3
-     - cc8fb9e
-     - the two-lane derivative bfe_lanes2 on a database of its own, beside the four-lane block of release 1.2, whose final DEF this commit rebuilds byte for byte
-
-Each release is rebuilt and signed off from its own commit with ``make signoff SIGNOFF_ARGS=--release``, and the derivative of release 1.3 with ``make signoff LANES=2 SIGNOFF_ARGS=--release``.
+The releases, their commits and the commands that rebuild and sign off each of them are listed in the document Releases.
 Release 1.1's change is part of the sources from release 1.2 on, in the packet decoder, the model and the seam case.
 At release 1.1 it stood as a patch that make applied to a copy of the sources, and an ECO stage tied one input pin of the dropped mark's next-state logic to a tie cell's net, so that no cell moved (run record Release 1.1 ECO).
 That stage and its edit plan remain in commit 0e20353.
@@ -544,8 +528,9 @@ A gate's saving is the clock-pin power of its group times the share of cycles in
      - 1.2 mW
 
 The estimates add up to about 31 mW, less the new gates' own power, against the 19.4 mW that the target needs.
-The release layout took 154.2 mW in the sign-off power check, 38.9 mW below release 1.1, with the blender and the output buffer down from 25.0 to 3.7 mW and the tables from 20.8 to 13.5 mW (run record Release 1.2).
-A first layout with the gates beside their enable logic took 149.4 mW; the gate copies beside their registers cost the difference in clock tree power (section Clock trees).
+Release 1.2's layout took 154.2 mW in the sign-off power check, 38.9 mW below release 1.1, with the blender and the output buffer down from 25.0 to 3.7 mW and the tables from 20.8 to 13.5 mW (run record Release 1.2).
+A first layout with the gates beside their enable logic took 149.4 mW, and the gate copies beside their registers cost the difference in clock tree power (section Clock trees).
+Release 1.4 groups the registers of each gate more widely and takes 149.7 mW with the same RTL (run record Release 1.4).
 The echo stages stay on their free clock, because the echo bus timing of the neighbours is fixed.
 The port registers of both streams stay on the free clock too, so that their clock arrival stays that of the tree's other sinks.
 No operand isolation was added, because the multipliers' inputs are registers that the gates already hold in idle cycles.

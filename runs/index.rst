@@ -2,6 +2,7 @@ Runs
 ====
 
 Each row is a run that decided something.
+The releases, their commits and the runs that sign them off are listed in Releases.
 Slack is at the slow corner with the grade's derates and uncertainty, in the layout's flow mode, with ideal clocks before the clock tree and propagated clocks after it.
 Hold is the worst hold slack at the slow and the fast corner, before the clock tree where the stage reached is placement.
 Area is standard-cell area, without the 1.33 mm2 of macros.
@@ -225,6 +226,42 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      - 0
      - 0
      - 1.049
+   * - :doc:`release_1_4`
+     - 80671bb, gate reach 150 um
+     - clock tree, then global route one track over
+     - +0.112 (clock tree)
+     - 0
+     - +0.123 / +0.100
+     - 1
+     -
+     - 1.582
+   * - :doc:`release_1_4`
+     - 80671bb, gate reach 300 um
+     - clock tree, then global route one track over
+     - +0.046 (clock tree)
+     - 0
+     - +0.189 / +0.100
+     - 1
+     -
+     - 1.574
+   * - :doc:`release_1_4`
+     - 80671bb, gate reach 250 um
+     - ECO stage and trial sign-off, whose clocks check failed
+     - +0.156 (sign-off +0.097)
+     - 0
+     - +0.291 / +0.101 (sign-off fast +0.067)
+     - 0
+     - 0
+     - 1.600
+   * - :doc:`release_1_4`
+     - 4a5b4fc, gate reach 200 um
+     - release 1.4 layout and its record run
+     - +0.307 (func, slow)
+     - 0
+     - +0.317 / +0.061 (func)
+     - 0
+     - 0
+     - 1.592
    * - :doc:`ci_time`
      - 80671bb with the two four-lane CI lists
      - CI in 17 min 48 s (32 min 34 s before), addressing fault target on a build that does not compile

@@ -70,7 +70,7 @@ Every step passed:
 
 The steps were ``final``, ``floorplan-check``, ``route-check``, ``power-sources-check``, ``clock-slew``, ``clock-latency``, ``clock-layers``, ``reset-x-netlist``, ``scan-shift`` and ``echo-latency-netlist`` on the routed netlist, ``handoff``, ``beat-count-equivalence`` with its fault target, and the sign-off run.
 ``make handoff`` wrote the 16 views with their checksums into the MANIFEST, after its LEF, Liberty, corners and SDC checks and the chip trial had passed.
-The final DEF is byte-identical to the one that the figures of this record and of the README come from, and the GDS is identical apart from the dates in its library and structure headers.
+The final DEF is byte-identical to the one that the figures of this record and of the README of release 1.0 come from, and the GDS is identical apart from the dates in its library and structure headers.
 
 The release run leaves out the kit's extra DRC rules at this size.
 They ran on a copy of the release layout through signoff/bfe_extra_rules.toml and passed with no marker in 7,484 s (run record Extra DRC rules).

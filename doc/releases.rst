@@ -1,0 +1,349 @@
+Releases
+========
+
+``bfe`` is released as one flat block on IHP SG13G2.
+From release 1.3 on, the two-lane derivative ``bfe_lanes2`` is released beside it on a database of its own, and a chip takes one of the two (Integration notes, section Two-lane derivative).
+Each release is rebuilt and signed off from a checkout of its own commit, and only the SIGNOFF PASS of the installed sign-off command counts as signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - change
+     - command in a checkout of the commit
+
+
+   * - 1.3
+     - cc8fb9e
+     - the two-lane derivative bfe_lanes2 on a database of its own, beside the four-lane block of release 1.2
+     - ``make signoff SIGNOFF_ARGS=--release`` (four-lane) and ``make signoff LANES=2 SIGNOFF_ARGS=--release`` (derivative)
+   * - 1.2
+     - 4406001
+     - clock gates and table read skips, gate copies beside their registers, earlier table clocks, power recovery, on a new database with release 1.1's function
+     - ``make signoff SIGNOFF_ARGS=--release``
+   * - 1.1
+     - 0e20353
+     - a seam packet of the header alone no longer sets the dropped mark, as a metal-only ECO on release 1.0
+     - ``make signoff SIGNOFF_ARGS=--release``
+   * - 1.0
+     - 7233fb6
+     - first signed-off database
+     - ``make signoff SIGNOFF_ARGS=--release``
+
+The run records of each release are listed in Runs.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new database of the four-lane block with the RTL, outline, pins, macro places, grid, table clock step and power recovery of release 1.2.
+Detailed placement groups the registers of each clock gate within 200 um instead of 100 um, which gives 229 gate copies instead of 584 and takes the clock tree from 18.76 to 14.52 mW (run record Release 1.4).
+Its goals in signoff/bfe.toml are at most 154.17 mW, at least +0.167 ns of setup slack and at most 7,408 cycles a line, the figures of release 1.2.
+The derivative stays release 1.3's database, which the flow of release 1.4 rebuilds byte for byte.
+
+The record run ``make signoff SIGNOFF_ARGS=--record`` at commit 4a5b4fc gave SIGNOFF PASS with the goals met (149.71 mW, +0.307 ns, 7,408 cycles) and passed every own step::
+
+    SIGNOFF PASS bfe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff: 18 passed, 0 listed in signoff/pending, 0 failed
+
+Release 1.3
+-----------
+
+Release 1.3 is commit cc8fb9e.
+It holds the four-lane block of release 1.2, unchanged, and the two-lane derivative.
+The flow of release 1.3 rebuilds release 1.2's layout, so the four-lane figures are those of section Release 1.2.
+
+Each run below ran in a clean clone of commit cc8fb9e with an empty HOME.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time
+     - result
+   * - ``make signoff SIGNOFF_ARGS=--release``
+     - 52 min 35 s
+     - final DEF byte for byte that of release 1.2 (sha256 50631fe682be...), goals and record met
+   * - ``make signoff LANES=2 SIGNOFF_ARGS=--release``
+     - 39 min 36 s
+     - final DEF byte for byte that of the derivative's record run (sha256 13df589aa070...), goals and record met
+   * - ``bash .ci/run``
+     - 32 min 34 s
+     - both lists side by side, 0 listed and 0 failed in each
+
+The four-lane sign-off ended::
+
+    SIGNOFF PASS bfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    power-split-fault: the split failed on the changed instance power, as it must
+    signoff: 18 passed, 0 listed in signoff/pending, 0 failed
+
+The derivative's ended::
+
+    SIGNOFF PASS bfe_lanes2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    power-split-fault: the split failed on the changed instance power, as it must
+    signoff: 33 passed, 0 listed in signoff/pending, 0 failed
+
+and CI ended::
+
+    [bfe_lanes2] ci: 22 passed, 0 listed in signoff/pending, 0 failed
+    [bfe] ci: 51 passed, 0 listed in signoff/pending, 0 failed
+
+The run record Two-lane derivative, section Release 1.3, gives more of each run's last lines.
+
+Two-lane derivative
+~~~~~~~~~~~~~~~~~~~
+
+``bfe_lanes2`` is the engine with LANES = 2, which the specification accepts.
+It has two butterfly lanes, two sin/cos tables and a working line in four two-port 512x32 banks, nine macros in all, with the function, ports, pin order, clocks, modes, constraints and grade of the four-lane block.
+A 2,048-point line takes 14,576 cycles of the 15,000 allowed.
+Its design description (design_lanes2.json) defines ``BFE_LANES`` as 2, so the testbench instantiates it unchanged.
+It has its own limits (signoff/bfe_lanes2.limits.toml), outline, floorplan (flow/floorplan_lanes2.tcl and flow/settings_lanes2.tcl), layout, sign-off configuration (signoff/bfe_lanes2.toml) and hand-off views.
+The design plan, section Two-lane derivative, gives its memory map, floorplan, clocking and sizing, and rows 33 to 37 of the design review its review.
+
+.. image:: ../runs/bfe_lanes2_routed.png
+   :width: 500
+
+The routed derivative has one bank pair in each column, the tables in the north corners, and the overlap halves and the seam table at the south.
+
+The two-port 512x32 bank reads in 7.26 ns of the 8 ns cycle at the slow corner with the late derates.
+The clock tree stage gives each bank pair a clock buffer of its own, fed from the branch of its capture registers, so that the banks lead them by 0.2 to 0.27 ns.
+The clock gates stand beside their register groups with a reach of 200 um (run record Two-lane derivative).
+
+The record run ``make signoff-run LANES=2 SIGNOFF_ARGS=--record`` at commit da5f5ab gave SIGNOFF PASS with 29 checks passed and both goals met.
+The project's own steps of ``make signoff LANES=2`` passed on the same layout (30 passed, 0 failed).
+Every figure in the table comes from that record run, except the clock rows, which come from ``make clock-slew``, ``make clock-latency`` and ``make clock-layers`` with ``LANES=2`` on the same layout.
+
+.. list-table:: Targets and results of the derivative
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result
+     - from
+   * - line interval, 2,048 points, 2 lanes
+     - 15,000 cycles, and the plan's 14,576 as a goal
+     - 14,576 cycles
+     - sign-off bench, ``test=workload``
+   * - core_clk setup, slow corner, aged, func
+     - 8.0 ns
+     - +0.179 ns slack, TNS 0
+     - sign-off slack
+   * - hold, func, slow and fast corner
+     - 0
+     - +0.361 ns slow, +0.024 ns fast
+     - sign-off slack
+   * - setup and hold, shift, slow and fast corner
+     - 40 ns
+     - +7.539 / +0.361 ns slow, +7.812 / +0.034 ns fast
+     - sign-off slack
+   * - placed cells
+     - 125,000
+     - 62,293 and 9 macros (48,558 synthesized)
+     - sign-off placement and size
+   * - outline
+     - 1.6:1 at 62 %, die 2,980,000 to 3,000,000 um2
+     - 2179.20 x 1372.14 um die (2,990,167 um2), 1.600:1 core at 62.0 % at the start, 70.3 % placed
+     - floorplan check, sign-off placement and goals
+   * - power, bench workload, typical corner
+     - none set
+     - 89.32 mW, of which 9.84 mW clock tree
+     - sign-off power
+   * - clock transition, every clock-tree pin, both modes, three corners
+     - 0.5 ns
+     - 0.284 ns (core_clk), 0.336 ns (echo_clk), slow corner
+     - ``make clock-slew LANES=2``
+   * - insertion delay, skew at registers and macro clock pins
+     - 3.0 ns, 0.6 ns
+     - 1.517 to 1.993 ns, 0.476 ns (core_clk); 1.019 to 1.035 ns (echo_clk), slow corner
+     - ``make clock-latency LANES=2``
+   * - clock nets above the leaf
+     - Metal4 and Metal5, double width and spacing
+     - all 779 trunk nets at the clock rule
+     - ``make clock-layers LANES=2``
+   * - DRC, LVS, router markers, antennas
+     - 0
+     - 0 DRC markers (main rules), LVS clean, 0 router markers, 0 antennas
+     - sign-off drc, lvs, routing, antenna
+   * - static IR drop
+     - 2 % per rail
+     - 0.26 % (3.17 mV)
+     - sign-off ir
+   * - echo latency
+     - 2 echo_clk cycles
+     - 2 cycles in every bench run and on the routed netlist
+     - bench scoreboard, ``make echo-latency-netlist LANES=2 NETLIST_STAGE=final``
+
+These were closed on the derivative's release layout:
+
+* every sign-off check with its goals
+* the own checks: route check, clock slew, latency and layers, feed points, floorplan, equivalence of the synthesized, placed and routed netlists, the reset, scan and echo checks on the routed netlist, the test-mode memory check, the exhaustive addressing test at two lanes, the bound checks with their fault targets and the proof behind mutant 99
+* the hand-off views with their checks
+
+Nothing is listed in signoff/pending for the derivative.
+The kit's extra DRC rules passed with no marker on a copy of its release layout in 10,507 s (run record Extra DRC rules).
+The density rules, a scan capture test and any check inside the SRAM macros were not run on it.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 4406001.
+It keeps the function of release 1.1 and takes 154.2 mW instead of 193.1 mW on the bench workload at the typical corner, 20.1 % less.
+Its RTL adds 86 clock gates in front of register groups that carry data in few cycles, and each sin/cos table skips a read of the word that it read last (design plan, section Power; run record Power of release 1.1).
+The layout is a new database on the outline, pins, macro places and grid of release 1.1.
+Detailed placement gives each group of a gate's registers its own copy of the gate beside it (111 gates become 695, every register within 220 um of its gate).
+After routing, the table macros' clocks are fed from higher up the tree and cells with setup slack to spare are downsized (run record Release 1.2).
+A first layout of the same RTL (commit 8bffc28) left the gates beside their enable logic and took 149.4 mW.
+The copies cost 4.9 mW of clock tree power.
+
+The record run of the sign-off command on the release layout, ``signoff run signoff/bfe.toml -j 8 --record`` at commit 6047576, gave SIGNOFF PASS with 29 checks passed and the goals of the release met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - limit
+     - result
+   * - power_mw
+     - at most 173.7
+     - 154.17
+   * - setup_slack_ns
+     - at least +0.138, release 1.1's figure
+     - +0.167
+   * - bench_line_interval_cycles
+     - at most 7,408
+     - 7,408
+   * - die area
+     - 4,190,000 to 4,210,000 um2
+     - 4,203,674 um2
+
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit 4406001 with an empty HOME (63 min 21 s) rebuilt the block with a final DEF byte for byte that of the record run.
+It gave SIGNOFF PASS with 30 checks passed against the record runs/signoff.csv and the goals of the release, and every own step passed (run record Release 1.2)::
+
+    SIGNOFF PASS bfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: 18 passed, 0 listed in signoff/pending, 0 failed
+
+CI passed in a clean clone of commit 4406001 with an empty HOME in 36 min 34 s (``ci: 47 passed, 0 listed in signoff/pending, 0 failed``).
+
+Every figure in the table below comes from the runs on the release layout of commit 6047576.
+These are the record run that wrote runs/signoff.csv, ``make clock-slew``, ``make clock-latency`` and ``make clock-layers``, and for the echo latency on the routed netlist the clean sign-off run of commit 4406001 (``make echo-latency-netlist NETLIST_STAGE=final``).
+
+.. list-table:: Targets and results of release 1.2
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result
+     - from
+   * - line interval, 2,048 points, 4 lanes
+     - 7,500 cycles, and 7,408 as the goal of release 1.2
+     - 7,408 cycles
+     - sign-off bench, ``test=workload``
+   * - core_clk setup, slow corner, aged, func
+     - 8.0 ns, and +0.138 ns of slack as the goal of release 1.2
+     - +0.167 ns slack, TNS 0
+     - sign-off slack
+   * - hold, func, slow and fast corner
+     - 0
+     - +0.336 ns slow, +0.053 ns fast
+     - sign-off slack
+   * - setup and hold, shift, slow and fast corner
+     - 40 ns
+     - +7.532 / +0.336 ns slow, +7.810 / +0.053 ns fast
+     - sign-off slack
+   * - power, bench workload, typical corner
+     - 173.7 mW, the goal of release 1.2 (10 % below release 1.1)
+     - 154.17 mW
+     - sign-off power
+   * - placed cells
+     - about 100,000
+     - 96,055 and 15 macros (75,319 synthesized)
+     - sign-off placement and size
+   * - outline
+     - 1.6:1 at 62 %, die 4,190,000 to 4,210,000 um2
+     - 2586.24 x 1625.40 um die, 1.601:1 core at 62.0 % at the start, 71.3 % placed
+     - floorplan check, sign-off placement and goals
+   * - clock transition, every clock-tree pin, both modes, three corners
+     - 0.5 ns
+     - 0.269 ns (core_clk), 0.366 ns (echo_clk), both at the slow corner
+     - ``make clock-slew``
+   * - insertion delay, skew at registers and macro clock pins
+     - 3.0 ns, 0.6 ns
+     - 1.656 to 2.049 ns, 0.393 ns (core_clk); 1.259 to 1.433 ns, 0.174 ns (echo_clk), slow corner
+     - ``make clock-latency``
+   * - clock nets above the leaf
+     - Metal4 and Metal5, double width and spacing
+     - all 1,477 trunk nets at the clock rule, lower layers only at pins
+     - ``make clock-layers``
+   * - DRC, LVS, router markers, antennas
+     - 0
+     - 0 DRC markers (main rules), LVS clean, 0 router markers, 0 antennas
+     - sign-off drc, lvs, routing, antenna
+   * - static IR drop
+     - 2 % per rail
+     - 0.25 % (2.98 mV) on VDD, fed at the chip's TopMetal2 crossings
+     - sign-off ir
+   * - echo latency
+     - 2 echo_clk cycles
+     - 2 cycles in every bench run and on the routed netlist
+     - bench scoreboard, ``make echo-latency-netlist NETLIST_STAGE=final``
+
+These were closed on the release 1.2 layout:
+
+* every sign-off check, with the goals of the release
+* the own checks: route check, clock slew, latency and layers, feed points, floorplan, equivalence of the routed netlist with its gate copies folded, and the reset, scan and echo checks on the routed netlist
+* the hand-off views with their checks and the chip-level trial of the abstract (Integration notes)
+* on the RTL, the bench, coverage and mutants, the proof behind mutant 98, the bound checks of memory enables, table reads and words, gate enables and gated clocks with their fault targets, and the comparison with the RTL of release 1.1 over 6.1 million cycles
+
+Nothing is listed in signoff/pending.
+The kit's extra DRC rules passed with no marker on a copy of this layout in 17,042 s (run record Extra DRC rules).
+The kit's density rules, any check inside the SRAM macros, which the decks take as black boxes, and a capture test of the scan chains were not run.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 0e20353.
+A seam packet of the header alone returns the blender to the default ramp and no longer sets the dropped mark.
+The change was made as a metal-only ECO on the database of release 1.0, with 2 nets routed again and no cell added, removed or moved (run record Release 1.1 ECO).
+
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 0e20353 with an empty HOME (62 min 40 s) built release 1.0 and the ECO on it, ran every own check on the ECO layout and signed it off with signoff/bfe_eco.toml::
+
+    SIGNOFF PASS bfe-eco: 31 passed; not applicable: rebuilt, levels, faults
+    signoff: 15 passed, 0 listed in signoff/pending, 0 failed
+
+CI passed all 47 steps in a fresh clone of commit 040dd19, whose code is that of commit 0e20353.
+The kit's extra DRC rules passed with no marker on a copy of the ECO layout in 7,582 s.
+The density rules and a scan capture test were not run.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 7233fb6, the first signed-off database.
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of that commit (48 min 46 s) rebuilt the block from the RTL to the GDS, ran every own check on the routed block, built the hand-off views and compared the sign-off figures with runs/signoff.csv (run record Release 1.0)::
+
+    SIGNOFF PASS bfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: 14 passed, 0 listed in signoff/pending, 0 failed
+
+CI passed all 42 steps in another fresh clone of commit 7233fb6 in 29 min 25 s.
+From commit fe03bc8 on, ``make signoff RELEASE=1.0 SIGNOFF_ARGS=--release`` rebuilds release 1.0, and at commits fe03bc8 and 0e20353 its final DEF came out byte for byte the one signed off.
+The kit's extra DRC rules passed with no marker on a copy of the release layout in 7,484 s.
+The density rules, any check inside the SRAM macros and a capture test of the scan chains were not run.
+
+Known weaknesses
+----------------
+
+* Four mutants survive the sign-off bench, which may not look inside the design. Bound checks in the simulator catch three. The fourth (98) is proved equivalent to the design by ``make beat-count-equivalence``, in two halves that cover the packet decoder and the blender, the only reader of the signal that the mutant changes (run record Coverage and mutants).
+* The gated branches widened the spread of core_clk's arrivals from 0.18 ns before the clock gates to 0.39 ns in release 1.2 and 0.36 ns in release 1.4.
+* The clock gate copies beside their registers cost 0.6 mW of clock tree power against gates beside their enable logic (14.5 mW against 13.9 mW), because the part of the tree that always runs reaches all 340 gates. A reach of 200 um gave the least clock tree power of the reaches tried (run record Release 1.4).
+* Table 0's clock stays where the tree put it, within 0.05 ns of the earliest register, and the ECO stage moves a table clock only while the tree's late arrivals stay within 0.5 ns, which a wider gate reach of 250 um broke.
+* The project's equivalence run folds the 229 gate copies into their originals before the checker, which found no partner for them. The fold itself checks that each copy's pins reach its original's nets.
+* Metal3 keeps 0.05 of its global-route reserve for ECOs instead of 0.1, to clear one track of overflow at the east bank channel mouth.
+* The power figures rest on the SRAM macros' typical-only power model and leave glitches out.
+* The kit's extraction rules are nominal only, so the hand-off SPEF is nominal, and it differs from the sign-off command's own extraction of the same layout.
+* The LEF abstract has been joined to chip TopMetal2 straps by the grid builder in a trial, but no chip router has reached its signal pins.
+* The scan shift simulation checks shifting only, not capture.
+* The strap offset leaves a TopMetal1 strap over the east bank channel mouths (design plan, section Power grid).
+* After a core reset, the rest of a cut packet that reads as a seam packet of the header alone is taken without a dropped flag, as rests that read as a line configuration or a seam packet already were (design review, row 29). No RTL change can tell a cut packet from a whole one.
+* The derivative's bank reads close on a clock lead that the clock tree stage builds by climbing the tree one net at a time, so the lead of each bank pair (0.2 to 0.27 ns in the release layout) depends on the tree that the builder made. Its worst setup slack is +0.179 ns, and its fast-corner hold slack +0.024 ns.
+* The derivative keeps the four-lane pin order, so half of each stream's samples cross the block between the port registers and the lanes (design review, row 36).
+* Global routing finds one Metal4 cell below the south-east corner of bank 3 full in every four-lane layout, and at gate reaches of 150 and 300 um it ended one track over there (run record Release 1.4). The layout of release 1.4 routes with no overflow.
+* ``make release-compare`` needs the checkout's history, since it takes the RTL of release 1.1 from git, so it runs in ``make signoff`` and not in CI.
