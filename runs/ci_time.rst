@@ -127,6 +127,20 @@ The generated cases
 It now writes them to build/cases and compares the two folders, so tests/cases is never written during CI.
 With one hexadecimal digit changed in tests/cases/back_to_back/exp.hex the check failed on that line (``make: *** [Makefile:294: cases-check] Error 1``), and it passed again once the file was restored.
 
+CI on the release 1.4 layout
+----------------------------
+
+The first CI of the release 1.4 commit 4448a31 in a fresh clone took 21 min 8 s and failed one step of the layout list::
+
+    [bfe] [layout] fault: clkbuf_1_0_0_core_clk (sg13g2_buf_8) on clknet_1_0_0_core_clk, 2457.4 um of wire, replaced by sg13g2_dlygate4sd3_1
+    [bfe] [layout] MISS latency core_clk slow func: 12547 pins, 4.442 ns at g_table[1].u_table.u_sram.g_512x32.u_macro/A_CLK to 4.835 ns at g_table[0].u_table.sin_3[1]$_DFF_P_/CLK, spread 0.393 ns; insertion over 3.000 ns
+    [bfe] [layout] clock-latency-fault: the check did not report a delay cell in the tree
+    [bfe] [layout] ci: FAILED !clock-latency-fault
+
+The clock latency check caught the delay cell, but the fault target looked only for a spread over the limit.
+In the tree of release 1.4 the longest trunk net below the first buffer feeds every sink of core_clk, so the delay cell moved every arrival by 2.6 ns and showed as insertion delay over 3.0 ns, with the spread unchanged.
+The target now takes a miss of either kind, and on the same layout it failed as it must (``clock-latency-fault: the check failed on a delay cell in the tree, as it must``).
+
 Not checked
 -----------
 

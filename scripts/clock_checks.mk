@@ -69,9 +69,10 @@ clock-latency: $(CLOCK_SPEF)
 clock-slew-fault: $(CLOCK_SPEF)
 	$(call clock_fault,slew,weak_buffer,^MISS slew .* [1-9][0-9]* over,a weak trunk buffer)
 
-# a delay cell in place of a buffer inside the tree
+# a delay cell in place of a buffer inside the tree. Where that buffer feeds every sink, as in release 1.4,
+# the delay shows as insertion delay over the limit rather than as spread.
 clock-latency-fault: $(CLOCK_SPEF)
-	$(call clock_fault,latency,delay_cell,^MISS latency .*spread over,a delay cell in the tree)
+	$(call clock_fault,latency,delay_cell,^MISS latency .*(spread|insertion) over,a delay cell in the tree)
 
 # layers, widths and spacing of the clock nets, with the report for chip integration
 CLOCK_LAYERS_REPORT := $(CLOCK_CHECKS_DIR)/clock_layers.rpt
