@@ -12,8 +12,10 @@ Each release is rebuilt and signed off from a checkout of its own commit, and on
      - commit
      - change
      - command in a checkout of the commit
-
-
+   * - 1.4
+     - e52cb6a
+     - the four-lane block on a new database with clock gate groups within 200 um, 4.46 mW less than release 1.2, beside the derivative of release 1.3
+     - ``make signoff SIGNOFF_ARGS=--release`` (four-lane) and ``make signoff LANES=2 SIGNOFF_ARGS=--release`` (derivative)
    * - 1.3
      - cc8fb9e
      - the two-lane derivative bfe_lanes2 on a database of its own, beside the four-lane block of release 1.2
@@ -45,6 +47,51 @@ The record run ``make signoff SIGNOFF_ARGS=--record`` at commit 4a5b4fc gave SIG
 
     SIGNOFF PASS bfe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     signoff: 18 passed, 0 listed in signoff/pending, 0 failed
+
+Release 1.4 is commit e52cb6a.
+Each run below ran in a clean clone of that commit with an empty HOME.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time
+     - result
+   * - ``make signoff SIGNOFF_ARGS=--release``
+     - 46 min 36 s
+     - final DEF byte for byte that of the record run (sha256 06612a7bc6cf...), goals and record met
+   * - ``make signoff LANES=2 SIGNOFF_ARGS=--release``
+     - 34 min 58 s
+     - final DEF byte for byte that of release 1.3 (sha256 13df589aa070...), goals and record met
+   * - ``bash .ci/run``
+     - 19 min 12 s
+     - three lists side by side, 0 listed and 0 failed in each
+
+The four-lane sign-off ended::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    power-split-fault: the split failed on the changed instance power, as it must
+    signoff: 18 passed, 0 listed in signoff/pending, 0 failed
+
+The derivative's ended::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bfe_lanes2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    power-split-fault: the split failed on the changed instance power, as it must
+    signoff: 33 passed, 0 listed in signoff/pending, 0 failed
+
+and CI ended::
+
+    [bfe_lanes2] ci: 22 passed, 0 listed in signoff/pending, 0 failed
+    [bfe] [rtl] ci: 17 passed, 0 listed in signoff/pending, 0 failed
+    [bfe] [layout] ci: 34 passed, 0 listed in signoff/pending, 0 failed
+
+The two sign-off runs ran side by side, and CI ran before them beside the extra DRC rules.
+The kit's extra DRC rules passed with no marker on a copy of the release layout in 6,500 s (run record Extra DRC rules).
+The density rules, a scan capture test and any check inside the SRAM macros were not run.
 
 Release 1.3
 -----------

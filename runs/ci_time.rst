@@ -141,8 +141,18 @@ The clock latency check caught the delay cell, but the fault target looked only 
 In the tree of release 1.4 the longest trunk net below the first buffer feeds every sink of core_clk, so the delay cell moved every arrival by 2.6 ns and showed as insertion delay over 3.0 ns, with the spread unchanged.
 The target now takes a miss of either kind, and on the same layout it failed as it must (``clock-latency-fault: the check failed on a delay cell in the tree, as it must``).
 
+CI of commit e52cb6a, which holds that change, passed in a fresh clone with an empty HOME in 19 min 12 s::
+
+    [bfe_lanes2] ci: 22 passed, 0 listed in signoff/pending, 0 failed
+    [bfe] [rtl] ci: 17 passed, 0 listed in signoff/pending, 0 failed
+    [bfe] [layout] ci: 34 passed, 0 listed in signoff/pending, 0 failed
+    real	19m11.794s
+
+It ran beside the kit's extra DRC rules on three cores and nothing else.
+The layout list took longer than in the first measured run, with the final layout in 241 s against 203 s and equivalence of the routed netlist in 166 s against 161 s, and the function step took 579 s against 473 s.
+
 Not checked
 -----------
 
 - CI was measured once, while other layout runs of about 8 to 12 threads shared the machine, so its time can differ by a few minutes from one run to the next.
-- The changes to the addressing summary line and to the cases check came after the measured run. They are measured again in the CI run of the release.
+- The first measured run came before the changes to the addressing summary line and to the cases check, and the run of commit e52cb6a after them.

@@ -53,3 +53,14 @@ On a copy of the two-lane derivative's release layout (final DEF sha256 13df589a
             note: density was not checked
 
 It ran beside the layout and sign-off runs of the derivative on one core.
+
+On a copy of release 1.4's layout (final DEF sha256 06612a7b..., the layout of the record run at commit 4a5b4fc, which the release commit rebuilds), ``signoff run signoff/bfe_extra_rules.toml --only drc -D layout=COPY -j 3`` took 6,500 s, the maximal deck alone 5,950 s, and passed with no marker:
+
+::
+
+    Number of DRC errors for maximum rule set: 0
+    PASS  drc          3 of 3 items passed, 6500 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+It ran beside the layout trials, the record run and CI of release 1.4.

@@ -264,7 +264,7 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      - 1.592
    * - :doc:`ci_time`
      - 80671bb with the two four-lane CI lists
-     - CI in 17 min 48 s (32 min 34 s before), addressing fault target on a build that does not compile
+     - CI in 17 min 48 s (32 min 34 s before) and 19 min 12 s at e52cb6a, addressing fault target on a build that does not compile
      -
      -
      -

@@ -307,6 +307,19 @@ The rest, 0.21 mW, is combinational logic, most of it in the lanes, and its caus
 The power recovery after routing downsized 2,169 cells against 3,719 in release 1.2.
 The register, memory and leakage figures are unchanged, because the RTL, the workload and the registers' cells are those of release 1.2.
 
+Release 1.4 is commit e52cb6a.
+In a clean clone of it with an empty HOME, ``make signoff SIGNOFF_ARGS=--release`` took 46 min 36 s, rebuilt the record run's final DEF byte for byte (sha256 06612a7b...) and ended::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: 18 passed, 0 listed in signoff/pending, 0 failed
+
+In another, ``make signoff LANES=2 SIGNOFF_ARGS=--release`` took 34 min 58 s, rebuilt release 1.3's final DEF of the derivative byte for byte (sha256 13df589a...) and ended ``SIGNOFF PASS bfe_lanes2: 30 passed`` and ``signoff: 33 passed, 0 listed in signoff/pending, 0 failed``.
+CI passed in a third in 19 min 12 s (run record CI time and the addressing fault).
+
+The kit's extra DRC rules ran on a copy of this layout with ``signoff run signoff/bfe_extra_rules.toml --only drc -D layout=COPY -j 3`` and passed with no marker in 6,500 s (run record Extra DRC rules).
+
 Not run
 -------
 
