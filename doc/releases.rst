@@ -393,4 +393,6 @@ Known weaknesses
 * The derivative's bank reads close on a clock lead that the clock tree stage builds by climbing the tree one net at a time, so the lead of each bank pair (0.2 to 0.27 ns in the release layout) depends on the tree that the builder made. Its worst setup slack is +0.179 ns, and its fast-corner hold slack +0.024 ns.
 * The derivative keeps the four-lane pin order, so half of each stream's samples cross the block between the port registers and the lanes (design review, row 36).
 * Global routing finds one Metal4 cell below the south-east corner of bank 3 full in every four-lane layout, and at gate reaches of 150 and 300 um it ended one track over there (run record Release 1.4). The layout of release 1.4 routes with no overflow.
+* Most fault targets other than the addressing fault count a failure to plant their fault (a ``sed`` or ``awk`` edit that no longer matches) as the fault caught. A failed prerequisite usually fails the check's own step as well, but a failed edit does not.
+* The run record Release 1.2 gives 1,484 nets above the leaf level in its power section and 1,477 in its clock table, which ``make clock-layers`` read. The first figure was not traced.
 * ``make release-compare`` needs the checkout's history, since it takes the RTL of release 1.1 from git, so it runs in ``make signoff`` and not in CI.
