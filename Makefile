@@ -139,6 +139,7 @@ OPENROAD := openroad
 -include tests/checks/checks.mk
 -include tests/mutants/mutants.mk
 -include tests/compare/compare.mk
+-include tests/scan/scan.mk
 
 # equivalence of a netlist with the RTL
 EQ_SOURCE ?= synth
@@ -299,8 +300,8 @@ cases-check:
 # prerequisite in the grade, build/synth, build/flow or build/eq, so the two never rebuild one output at once.
 CI_LAYOUT_STEPS := synth equivalence place equivalence:EQ_SOURCE=layout !gate-copies-fault early floorplan-check \
     !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault scan-shift !scan-shift-fault !scan-shift-memory-fault \
-    echo-latency-netlist !echo-latency-netlist-fault final route-check !route-check-fault equivalence:EQ_SOURCE=final \
-    power-sources-check !power-sources-check-fault clock-slew !clock-slew-fault clock-latency !clock-latency-fault \
+    echo-latency-netlist !echo-latency-netlist-fault final route-check !route-check-fault scan-capture !scan-capture-fault \
+    equivalence:EQ_SOURCE=final power-sources-check !power-sources-check-fault clock-slew !clock-slew-fault clock-latency !clock-latency-fault \
     clock-layers !clock-layers-fault handoff !handoff-liberty-check-fault !handoff-corners-check-fault \
     !handoff-lef-check-fault !handoff-lef-obstruction-fault !chip-trial-fault !handoff-sdc-check-fault
 
@@ -318,13 +319,13 @@ ifeq ($(LANES),2)
 CI_STEPS := bench test-addressing !test-addressing-fault test-mode-memory !test-mode-memory-fault synth equivalence \
     place early floorplan-check !floorplan-check-fault reset-x-netlist !reset-x-netlist-fault scan-shift \
     !scan-shift-fault !scan-shift-memory-fault echo-latency-netlist !echo-latency-netlist-fault final route-check \
-    !route-check-fault equivalence:EQ_SOURCE=final
+    !route-check-fault scan-capture !scan-capture-fault equivalence:EQ_SOURCE=final
 endif
 
 # from a clean checkout to GDS, the whole sign-off run and the project's own checks on the routed block
 SIGNOFF_STEPS := release-compare !release-compare-fault release floorplan-check route-check power-sources-check clock-slew clock-latency clock-layers \
-    reset-x-netlist:NETLIST_STAGE=final scan-shift:NETLIST_STAGE=final echo-latency-netlist:NETLIST_STAGE=final \
-    handoff beat-count-equivalence !beat-count-equivalence-fault signoff-run power-split !power-split-fault
+    reset-x-netlist:NETLIST_STAGE=final scan-shift:NETLIST_STAGE=final scan-capture !scan-capture-fault \
+    echo-latency-netlist:NETLIST_STAGE=final handoff beat-count-equivalence !beat-count-equivalence-fault signoff-run power-split !power-split-fault
 
 # $(call run_steps,name,steps): each step is a target with an optional make variable after a colon, and a
 # leading ! for a fault target that must fail. Every step runs, and the list fails when one does.
@@ -354,8 +355,8 @@ SIGNOFF_STEPS := test-addressing !test-addressing-fault bench-internal !memory-e
     !test-mode-memory-fault beat-count-equivalence \
     release equivalence equivalence:EQ_SOURCE=layout equivalence:EQ_SOURCE=final floorplan-check \
     route-check power-sources-check clock-slew clock-latency clock-layers reset-x-netlist:NETLIST_STAGE=final \
-    scan-shift:NETLIST_STAGE=final echo-latency-netlist:NETLIST_STAGE=final handoff signoff-run power-split \
-    !power-split-fault
+    scan-shift:NETLIST_STAGE=final scan-capture !scan-capture-fault echo-latency-netlist:NETLIST_STAGE=final handoff \
+    signoff-run power-split !power-split-fault
 endif
 
 # each list's lines carry its name, and ci fails when either list fails
@@ -383,4 +384,4 @@ signoff:
 
 clean:
 	rm -rf $(GRADE_DIR) $(SYNTH_DIR) $(BUILD_ROOT)/eq $(BUILD_ROOT)/signoff $(FLOW_DIR) $(BUILD_ROOT)/clock_checks $(BUILD_ROOT)/handoff $(BUILD_ROOT)/checks \
-	    $(BUILD_ROOT)/power $(BUILD_ROOT)/chip_trial $(BUILD_ROOT)/mutants $(BUILD_ROOT)/compare
+	    $(BUILD_ROOT)/power $(BUILD_ROOT)/chip_trial $(BUILD_ROOT)/mutants $(BUILD_ROOT)/compare $(BUILD_ROOT)/scan

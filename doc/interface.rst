@@ -433,3 +433,42 @@ A port is accessed only in the cycle after its unit requests that access, and it
 A table read that is not sent to the macro takes the word that the table's capture registers still hold from the last read of that word, so the twiddle is the same as if the macro had been read.
 The read and write requests of a unit never meet in one cycle, so no single-port macro has its read and write enables at 1 together.
 While the core is in reset and during the table fill that follows, the only accesses are the table fill's writes.
+
+Scan test
+---------
+
+With scan_mode at 1 the block is in test mode, in shift as well as in capture.
+Both synchronized resets are then held inactive, whatever core_rst_n and echo_rst_n do, and every memory enable is held at 0, so the macros are neither read nor written.
+The reset synchronizers themselves are scan registers and capture their reset inputs like any other register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - in test mode
+   * - resets of both domains
+     - held inactive; the synchronizer registers shift and capture
+   * - memory enables of every macro
+     - 0 at every macro clock edge
+   * - clock gates
+     - open in every cycle with scan_en at 1; with scan_en at 0, open where the gate's enable is 1
+   * - registers taking a macro's read data
+     - unknown after a capture cycle, as described below
+
+A pattern is shifted with scan_en at 1 at the shift period of 40 ns, echo_clk a quarter period behind core_clk.
+Each chain shifts at the rising edge of its own clock, so scan_in is taken at that edge and scan_out changes after it.
+Position 0 of a chain is next to scan_in, and the chain list (build/flow/scan_chains.txt) gives the register at each position.
+
+A capture cycle is one shift period with scan_en at 0, from a falling edge of core_clk to the next one.
+It holds one rising edge of core_clk and, a quarter period later, one rising edge of echo_clk.
+At these edges every register takes the value that the logic gives from the loaded state and the inputs, and a register behind a clock gate takes it only where the gate's enable is 1, holding its loaded value otherwise.
+The inputs must be steady for the whole capture cycle.
+No path joins the two clock domains, so the order of the two edges does not change the result.
+scan_en then returns to 1 and the captured state is shifted out while the next pattern is shifted in.
+
+The registers that take a macro's read data capture a value that cannot be known, because no macro is read in test mode and a macro's output holds the last word read before it, or is unknown after power-up.
+These are the registers that take the read data of the banks' port A (read_data of each bank) and of the sin/cos tables (sin_3 and cos_3 of each table), 32 bits each, of both overlap store halves (stage3_tail of the blender) and of the seam table (stage3_seam), 64 bits each.
+That is 32 x 3 x LANES + 192 bits, 576 at four lanes and 384 at two.
+Where such a register's clock gate is closed in the capture cycle, it keeps its loaded value, which is known.
+Every other register's captured value is known.

@@ -565,6 +565,13 @@ After global placement the flip-flops are stitched by location into 32 chains: c
 No chain ends on the first stage of a reset synchronizer, and scan_en is buffered as a tree.
 The chain list is written to build/flow/scan_chains.txt.
 
+Test mode (scan_mode at 1) holds both synchronized resets inactive and every memory enable at 0, and scan_en opens every clock gate in shift.
+A capture cycle is one shift period with scan_en at 0 and one rising edge of each clock, core_clk first and echo_clk a quarter period later, as the interface specification gives in its section Scan test.
+In capture a gated register loads only where its gate's enable is 1, so the gates are tested in their functional setting.
+The 576 registers that take the macros' read data (384 in the derivative) capture unknown values, because no macro is read in test mode, and a tester masks them.
+Every other register captures a known value.
+The capture test compares the routed netlist with the synthesized netlist before scan insertion over 128 random patterns (run record Scan capture).
+
 Long-life grade
 ---------------
 
