@@ -129,6 +129,35 @@ RELEASE_GDS := $(RELEASE_DIR)/final.gds
 RELEASE_NETLIST := $(RELEASE_DIR)/final.v
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
+# fault targets
+# A fault target exits 1 only when its check reports the planted fault. A fault that cannot be planted ends
+# the target with exit 0, because ci and signoff run fault targets inverted and the step must then fail.
+# $(call not_planted,what)
+not_planted = { echo "$@: FAULT NOT PLANTED, $(1)"; exit 0; }
+comma := ,
+
+# $(call planted_lines,source,copy,removed,added,pattern,what)
+# the copy must differ from its source by exactly that many removed and added lines, and every added line
+# must match the pattern
+define planted_lines
+{ diff $(1) $(2) > $(2).diff || true; }; \
+    removed=$$(grep -c '^<' $(2).diff || true); added=$$(grep -c '^>' $(2).diff || true); \
+    (( removed == $(3) && added == $(4) )) \
+    || $(call not_planted,$(6) ($$removed lines removed and $$added added in $(2) where $(3) and $(4) are expected)); \
+    others=$$(grep '^>' $(2).diff | grep -cvE -- '$(5)' || true); \
+    (( others == 0 )) || $(call not_planted,$(6) ($$others added lines in $(2) do not match $(5)));
+endef
+
+# $(call plant_patch,folder,patch)
+# the RTL copied into the folder and patched, without fuzz or rejects
+define plant_patch
+{ rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/; } || $(call not_planted,rtl could not be copied to $(1)); \
+    status=0; patch -p1 -N -F 0 --no-backup-if-mismatch -d $(1) < $(2) > $(1)/patch.log 2>&1 || status=$$?; \
+    if (( status != 0 )) || [[ -n "$$(find $(1) -name '*.rej')" ]]; then cat $(1)/patch.log; \
+        $(call not_planted,$(2) does not apply to rtl without fuzz (exit $$status)); fi; \
+    ! diff -rq rtl $(1)/rtl > /dev/null || $(call not_planted,$(2) leaves rtl unchanged);
+endef
+
 # fragments of the model, the tests and the layout
 -include model/cases.mk
 -include tests/addressing/addressing.mk
@@ -175,14 +204,16 @@ GATE_FAULT_DIR := $(BUILD_ROOT)/eq/gate-copies-fault
 
 .PHONY: gate-copies-fault
 gate-copies-fault: $(LAYOUT_NETLIST)
-	rm -rf $(GATE_FAULT_DIR) && mkdir -p $(GATE_FAULT_DIR)/in
+	@rm -rf $(GATE_FAULT_DIR) && mkdir -p $(GATE_FAULT_DIR)/in && \
 	awk 'NR == FNR { if ($$1 == "$(EQ_GATE_CELL)" && $$2 !~ /_copy[0-9]+$$/ && match($$0, /\.GATE\([^)]*\)/)) \
 	        enable[$$2] = substr($$0, RSTART, RLENGTH); next } \
 	    $$1 == "$(EQ_GATE_CELL)" && $$2 ~ /_copy[0-9]+$$/ && !done { original = $$2; sub(/_copy[0-9]+$$/, "", original); \
 	        for (name in enable) if (enable[name] != enable[original]) { sub(/\.GATE\([^)]*\)/, enable[name]); \
 	        print "gate-copies-fault: " $$2 " takes " enable[name] > "/dev/stderr"; done = 1; break } } \
-	    { print }' $(LAYOUT_NETLIST) $(LAYOUT_NETLIST) > $(GATE_FAULT_DIR)/net.v
-	@status=0; python3 $(EQ_SCRIPT) --template $(EQ_TEMPLATE) --work $(GATE_FAULT_DIR) --netlist $(GATE_FAULT_DIR)/net.v \
+	    { print }' $(LAYOUT_NETLIST) $(LAYOUT_NETLIST) > $(GATE_FAULT_DIR)/net.v \
+	    || $(call not_planted,no gate copy could be moved in a copy of $(LAYOUT_NETLIST)); \
+	    $(call planted_lines,$(LAYOUT_NETLIST),$(GATE_FAULT_DIR)/net.v,1,1,\.GATE.,no gate copy was moved to another enable) \
+	    status=0; python3 $(EQ_SCRIPT) --template $(EQ_TEMPLATE) --work $(GATE_FAULT_DIR) --netlist $(GATE_FAULT_DIR)/net.v \
 	    --stages $(SYNTH_DIR)/stages --remove-port scan_out --top $(TOP) --liberty $(LIBS_SLOW) --clocks "$(CLOCKS)" \
 	    --constants "scan_en=0 scan_mode=0" --resets "core_rst_n=0 echo_rst_n=0" --reset-cycles 4 --threads 1 \
 	    --budget 1 --gate-cell $(EQ_GATE_CELL) > $(GATE_FAULT_DIR)/prepare.log 2>&1 || status=$$?; \
@@ -229,9 +260,11 @@ power-sources-check: $(RELEASE_DEF)
 # the same check against a copy of the feed points with the first one moved to x = 1 um. This target fails when the
 # check reports the difference, and passes otherwise, so that ci can invert it.
 power-sources-check-fault: $(RELEASE_DEF)
-	@mkdir -p $(BUILD_ROOT)/power/fault
-	sed -E '0,/"TopMetal1", [0-9.]+, /s//"TopMetal1", 1.000, /' $(POWER_SOURCES) > $(BUILD_ROOT)/power/fault/power_sources.toml
-	@status=0; $(MAKE) --no-print-directory power-sources-check POWER_SOURCES=$(BUILD_ROOT)/power/fault/power_sources.toml \
+	@mkdir -p $(BUILD_ROOT)/power/fault && \
+	sed -E '0,/"TopMetal1", [0-9.]+, /s//"TopMetal1", 1.000, /' $(POWER_SOURCES) > $(BUILD_ROOT)/power/fault/power_sources.toml \
+	    || $(call not_planted,no feed point could be moved in a copy of $(POWER_SOURCES)); \
+	    $(call planted_lines,$(POWER_SOURCES),$(BUILD_ROOT)/power/fault/power_sources.toml,1,1,TopMetal1.$(comma) 1\.000$(comma) ,no feed point was moved to x = 1 um) \
+	    status=0; $(MAKE) --no-print-directory power-sources-check POWER_SOURCES=$(BUILD_ROOT)/power/fault/power_sources.toml \
 	    > $(BUILD_ROOT)/power/fault/check.txt 2>&1 || status=$$?; cat $(BUILD_ROOT)/power/fault/check.txt; \
 	    if (( status != 0 )) && grep -q 'differs from the routed grid' $(BUILD_ROOT)/power/fault/check.txt; then \
 	        echo "power-sources-check-fault: the check failed on the moved feed point, as it must"; exit 1; fi; \
@@ -250,11 +283,15 @@ power-split:
 # the same on a copy of the run with one instance's power doubled, so that the totals no longer meet power_mw.
 # This target fails when the split reports the difference, and passes otherwise, so that ci can invert it.
 power-split-fault:
-	rm -rf $(BUILD_ROOT)/power/fault_run && mkdir -p $(BUILD_ROOT)/power/fault_run/power
-	ln -s $(abspath $(POWER_RUN))/activity $(abspath $(POWER_RUN))/layout $(abspath $(POWER_RUN))/report.json $(BUILD_ROOT)/power/fault_run/
+	@rm -rf $(BUILD_ROOT)/power/fault_run && mkdir -p $(BUILD_ROOT)/power/fault_run/power && \
+	ln -s $(abspath $(POWER_RUN))/activity $(abspath $(POWER_RUN))/layout $(abspath $(POWER_RUN))/report.json $(BUILD_ROOT)/power/fault_run/ && \
 	awk -F'\t' -v OFS='\t' -v CONVFMT='%.17g' '$$2 ~ /^RM_IHPSG13_1P_64x64/ { $$3 *= 2; $$6 = $$3 + $$4 + $$5 } 1' \
-	    $(POWER_RUN)/power/instances.tsv > $(BUILD_ROOT)/power/fault_run/power/instances.tsv
-	@status=0; python3 scripts/power_split.py $(BUILD_ROOT)/power/fault_run --liberty $(POWER_LIBERTY) \
+	    $(POWER_RUN)/power/instances.tsv > $(BUILD_ROOT)/power/fault_run/power/instances.tsv \
+	    || $(call not_planted,no instance power could be doubled in a copy of $(POWER_RUN)); \
+	    macros=$$(awk -F'\t' '$$2 ~ /^RM_IHPSG13_1P_64x64/' $(POWER_RUN)/power/instances.tsv | wc -l || true); \
+	    (( macros > 0 )) || $(call not_planted,$(POWER_RUN)/power/instances.tsv has no RM_IHPSG13_1P_64x64 row); \
+	    $(call planted_lines,$(POWER_RUN)/power/instances.tsv,$(BUILD_ROOT)/power/fault_run/power/instances.tsv,$$macros,$$macros,RM_IHPSG13_1P_64x64,not every RM_IHPSG13_1P_64x64 row was changed) \
+	    status=0; python3 scripts/power_split.py $(BUILD_ROOT)/power/fault_run --liberty $(POWER_LIBERTY) \
 	    --out $(BUILD_ROOT)/power/fault_run/split.txt > $(BUILD_ROOT)/power/fault_run/split.log 2>&1 || status=$$?; cat $(BUILD_ROOT)/power/fault_run/split.log; \
 	    if (( status != 0 )) && grep -q 'differs from the sign-off power_mw' $(BUILD_ROOT)/power/fault_run/split.log; then \
 	        echo "power-split-fault: the split failed on the changed instance power, as it must"; exit 1; fi; \

@@ -17,6 +17,13 @@ The four-lane ``make ci`` in turn runs two lists at once, the layout list from s
 Each list ends with a line ``ci: N passed, N listed in signoff/pending, N failed``, where a listed step is a check whose miss signoff/pending names.
 Every own check in a list comes with a fault target that must fail.
 
+A fault target plants a known fault in a copy of a file, in a testbench through a define or in a check session, and runs its check on it.
+It exits with 1 only when the check reports that fault in the expected line, so that the inverted step passes.
+Before that it makes sure the fault was planted.
+A patch must apply without fuzz or rejects and change the RTL, an edited copy must differ from its source in exactly the expected lines, and a testbench or check session must print that the fault is on.
+Otherwise the target prints ``<target>: FAULT NOT PLANTED,`` with what did not match, and exits with 0, so the inverted step fails instead of counting a missing fault as caught.
+``floorplan-check-fault`` reads its copy of the settings back in Tcl and requires the input stream on the south edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -30,6 +37,7 @@ Every own check in a list comes with a fault target that must fail.
    * - ``make ci LANES=2``
      - the lock and the bench through the sign-off command, the addressing test at two lanes and the test-mode memory check with their faults, synthesis and equivalence, the layout through placement with the early sign-off and the floorplan check, the reset, scan and echo checks on the placed netlist, the flow through detailed routing and its ECO stage with the route check, and equivalence of the routed netlist
 
+Both blocks run the scan capture test and its fault after routing, in CI as in ``make signoff``.
 The route check fails on router markers, antennas, open wiring, an unconnected supply, an unconstrained endpoint and negative slack at either corner.
 
 Sign-off
@@ -44,7 +52,8 @@ The four-lane block's own checks are:
 * ``make release-compare``, the RTL of release 1.1 against the current RTL cycle by cycle, which needs the checkout's history
 * ``make floorplan-check``, ``make route-check`` and ``make power-sources-check``
 * ``make clock-slew``, ``make clock-latency`` and ``make clock-layers``
-* the reset, scan and echo checks on the routed netlist (``NETLIST_STAGE=final``)
+* the reset, scan shift and echo checks on the routed netlist (``NETLIST_STAGE=final``)
+* ``make scan-capture`` with its fault, on the routed netlist against the synthesized one (Scan capture test, in tests/scan)
 * the hand-off views
 * ``make beat-count-equivalence``
 * ``make power-split`` on the sign-off run's power report
@@ -94,7 +103,7 @@ Repository
    * - model/
      - the bit-exact reference model and the generator of the bench cases
    * - tb/, tests/
-     - the top-level testbench, the generated cases, the addressing test and the reset, scan, test mode and echo checks
+     - the top-level testbench, the generated cases, the addressing test, the reset, scan shift, test mode and echo checks and the scan capture test
    * - constraints/, grade/
      - the constraints by mode and the grade scripts
    * - flow/, scripts/

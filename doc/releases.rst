@@ -387,12 +387,13 @@ Known weaknesses
 * The power figures rest on the SRAM macros' typical-only power model and leave glitches out.
 * The kit's extraction rules are nominal only, so the hand-off SPEF is nominal, and it differs from the sign-off command's own extraction of the same layout.
 * The LEF abstract has been joined to chip TopMetal2 straps by the grid builder in a trial, but no chip router has reached its signal pins.
-* The scan shift simulation checks shifting only, not capture.
+* The scan capture test runs 128 random patterns without cell delays. No ATPG tool is installed, so no stuck-at or transition fault coverage is known, and 10 registers of the four-lane block never captured both values (run record Scan capture).
+* The scan capture test compares the routed netlist with the synthesized one, so a fault that both share, in the RTL or in synthesis, is not found by the compare. Only the reset pins and the memory enables are checked against the specification directly.
 * The strap offset leaves a TopMetal1 strap over the east bank channel mouths (design plan, section Power grid).
 * After a core reset, the rest of a cut packet that reads as a seam packet of the header alone is taken without a dropped flag, as rests that read as a line configuration or a seam packet already were (design review, row 29). No RTL change can tell a cut packet from a whole one.
 * The derivative's bank reads close on a clock lead that the clock tree stage builds by climbing the tree one net at a time, so the lead of each bank pair (0.2 to 0.27 ns in the release layout) depends on the tree that the builder made. Its worst setup slack is +0.179 ns, and its fast-corner hold slack +0.024 ns.
 * The derivative keeps the four-lane pin order, so half of each stream's samples cross the block between the port registers and the lanes (design review, row 36).
 * Global routing finds one Metal4 cell below the south-east corner of bank 3 full in every four-lane layout, and at gate reaches of 150 and 300 um it ended one track over there (run record Release 1.4). The layout of release 1.4 routes with no overflow.
-* Most fault targets other than the addressing fault count a failure to plant their fault (a ``sed`` or ``awk`` edit that no longer matches) as the fault caught. A failed prerequisite usually fails the check's own step as well, but a failed edit does not.
+* The netlist simulations of tests/checks and tests/scan, and their fault targets, check that the routed or placed netlist exists but do not rebuild it, so after a source change they run on the last layout until ``make final`` or ``make place`` has run. CI and ``make signoff`` build the layout first.
 * The run record Release 1.2 gives 1,484 nets above the leaf level in its power section and 1,477 in its clock table, which ``make clock-layers`` read. The first figure was not traced.
 * ``make release-compare`` needs the checkout's history, since it takes the RTL of release 1.1 from git, so it runs in ``make signoff`` and not in CI.

@@ -101,10 +101,14 @@ floorplan-check: $(FLOW_DIR)/6_place_detail.odb
 # the same check with the input stream moved to the south edge in its settings. This target fails when the
 # check reports that miss, and passes when the check passes or stops without it, so that ci can invert it.
 floorplan-check-fault: $(FLOW_DIR)/6_place_detail.odb
-	@mkdir -p $(FLOW_DIR)/fault
-	{ cat $(FLOW_SETTINGS); echo 'set pin_sides [string map {{s_axis_* north} {s_axis_* south}} $$pin_sides]'; } \
-	    > $(FLOW_DIR)/fault/settings.tcl
-	@status=0; $(CHECK_FLOORPLAN) FLOW_SETTINGS=$(FLOW_DIR)/fault/settings.tcl $(PNR) scripts/check_floorplan.tcl \
+	@mkdir -p $(FLOW_DIR)/fault; \
+	    { cat $(FLOW_SETTINGS); echo 'set pin_sides [string map {{s_axis_* north} {s_axis_* south}} $$pin_sides]'; } \
+	        > $(FLOW_DIR)/fault/settings.tcl; \
+	    planted=$$(echo 'source $(FLOW_DIR)/fault/settings.tcl; puts [string first {s_axis_* south} $$pin_sides]' \
+	        | tclsh 2>&1 || true); \
+	    [[ $$planted =~ ^[0-9]+$$ ]] \
+	        || $(call not_planted,the pin sides of $(FLOW_DIR)/fault/settings.tcl do not put s_axis_* south ($$planted)); \
+	    status=0; $(CHECK_FLOORPLAN) FLOW_SETTINGS=$(FLOW_DIR)/fault/settings.tcl $(PNR) scripts/check_floorplan.tcl \
 	    > $(FLOW_DIR)/fault/check_floorplan.rpt 2>&1 || status=$$?; \
 	    grep -E '^MISS' $(FLOW_DIR)/fault/check_floorplan.rpt || true; \
 	    if (( status != 0 )) && grep -q '^MISS pin_sides' $(FLOW_DIR)/fault/check_floorplan.rpt; then \
@@ -223,10 +227,11 @@ route-check: $(RELEASE_DEF)
 # the same check on a copy of the log with three router markers. This target fails when the check
 # reports that miss, and passes otherwise, so that ci can invert it.
 route-check-fault: $(RELEASE_DEF)
-	@mkdir -p $(RELEASE_DIR)/fault
-	sed -E 's/^router violations after fill: .*/router violations after fill: 3/' $(RELEASE_LOG) \
-	    > $(RELEASE_DIR)/fault/route.log
-	@status=0; bash scripts/route_check.sh $(RELEASE_DIR)/fault/route.log $(RELEASE_DIR)/reports/final.rpt \
+	@mkdir -p $(RELEASE_DIR)/fault; \
+	    sed -E 's/^router violations after fill: .*/router violations after fill: 3/' $(RELEASE_LOG) \
+	        > $(RELEASE_DIR)/fault/route.log || $(call not_planted,$(RELEASE_LOG) could not be copied); \
+	    $(call planted_lines,$(RELEASE_LOG),$(RELEASE_DIR)/fault/route.log,1,1,^> router violations after fill: 3$$,no router marker count was changed) \
+	    status=0; bash scripts/route_check.sh $(RELEASE_DIR)/fault/route.log $(RELEASE_DIR)/reports/final.rpt \
 	    > $(RELEASE_DIR)/fault/route_check.txt || status=$$?; cat $(RELEASE_DIR)/fault/route_check.txt; \
 	    if (( status != 0 )) && grep -q '^MISS router violations after fill: 3' $(RELEASE_DIR)/fault/route_check.txt; then \
 	        echo "route-check-fault: the check failed on the router markers, as it must"; exit 1; fi; \

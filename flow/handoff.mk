@@ -184,10 +184,11 @@ endef
 
 # the typical view with s_axis_tvalid turned into an output
 handoff-liberty-check-fault: $(HANDOFF_DIR)/bfe.v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/bfe_%.lib)
-	@mkdir -p $(HANDOFF_FAULT)
+	@mkdir -p $(HANDOFF_FAULT) && \
 	sed -e '/pin("s_axis_tvalid")/,/direction/s/direction : input;/direction : output;/' $(HANDOFF_DIR)/bfe_typ.lib \
-	    > $(HANDOFF_FAULT)/bfe_typ.lib
-	@status=0; $(HANDOFF_ENV) VIEW_CHECK=liberty VIEW_MODE=func HANDOFF_LIB_typ=$(HANDOFF_FAULT)/bfe_typ.lib \
+	    > $(HANDOFF_FAULT)/bfe_typ.lib || $(call not_planted,no copy of $(HANDOFF_DIR)/bfe_typ.lib could be written); \
+	    $(call planted_lines,$(HANDOFF_DIR)/bfe_typ.lib,$(HANDOFF_FAULT)/bfe_typ.lib,1,1,direction : output;,s_axis_tvalid was not turned into an output) \
+	    status=0; $(HANDOFF_ENV) VIEW_CHECK=liberty VIEW_MODE=func HANDOFF_LIB_typ=$(HANDOFF_FAULT)/bfe_typ.lib \
 	    $(PNR) flow/check_views.tcl \
 	    > $(HANDOFF_FAULT)/liberty.rpt 2>&1 || status=$$?; \
 	    $(call judge_fault,$@,$(HANDOFF_FAULT)/liberty.rpt,^MISS liberty typ: .*s_axis_tvalid is output,the turned port)
@@ -195,19 +196,22 @@ handoff-liberty-check-fault: $(HANDOFF_DIR)/bfe.v $(HANDOFF_CORNERS:%=$(HANDOFF_
 # the slow view handed over as the fast one
 handoff-corners-check-fault: $(HANDOFF_DIR)/bfe.v $(GRADE_SDC) $(HANDOFF_DIR)/bfe_func.sdc \
     $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/bfe_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/flat_%.txt)
-	@mkdir -p $(HANDOFF_FAULT)
-	sed -e 's/^library (bfe_slow)/library (bfe_fast)/' $(HANDOFF_DIR)/bfe_slow.lib > $(HANDOFF_FAULT)/bfe_fast.lib
-	@status=0; $(HANDOFF_ENV) VIEW_CHECK=corners VIEW_MODE=func SAMPLE_PORTS="$(HANDOFF_SAMPLE_PORTS_func)" \
+	@mkdir -p $(HANDOFF_FAULT) && \
+	sed -e 's/^library (bfe_slow)/library (bfe_fast)/' $(HANDOFF_DIR)/bfe_slow.lib > $(HANDOFF_FAULT)/bfe_fast.lib \
+	    || $(call not_planted,no copy of $(HANDOFF_DIR)/bfe_slow.lib could be written); \
+	    $(call planted_lines,$(HANDOFF_DIR)/bfe_slow.lib,$(HANDOFF_FAULT)/bfe_fast.lib,1,1,^> library \(bfe_fast\),the slow view was not renamed to the fast one) \
+	    status=0; $(HANDOFF_ENV) VIEW_CHECK=corners VIEW_MODE=func SAMPLE_PORTS="$(HANDOFF_SAMPLE_PORTS_func)" \
 	    HANDOFF_LIB_fast=$(HANDOFF_FAULT)/bfe_fast.lib HANDOFF_WORK=$(HANDOFF_FAULT) $(PNR) flow/check_views.tcl \
 	    > $(HANDOFF_FAULT)/corners.rpt 2>&1 || status=$$?; \
 	    $(call judge_fault,$@,$(HANDOFF_FAULT)/corners.rpt,^MISS corners: clock-to-output,the slow view as the fast one)
 
 # the abstract with s_axis_tvalid moved from Metal2 to Metal3
 handoff-lef-check-fault: $(HANDOFF_DIR)/bfe.lef $(RELEASE_DEF) $(HANDOFF_PIN_ORDER)
-	@mkdir -p $(HANDOFF_FAULT)
+	@mkdir -p $(HANDOFF_FAULT) && \
 	sed -e '/^  PIN s_axis_tvalid$$/,/^  END s_axis_tvalid$$/s/^      LAYER Metal2 ;$$/      LAYER Metal3 ;/' \
-	    $(HANDOFF_DIR)/bfe.lef > $(HANDOFF_FAULT)/bfe.lef
-	@status=0; $(HANDOFF_ENV) VIEW_CHECK=lef HANDOFF_LEF=$(HANDOFF_FAULT)/bfe.lef $(PNR) flow/check_views.tcl \
+	    $(HANDOFF_DIR)/bfe.lef > $(HANDOFF_FAULT)/bfe.lef || $(call not_planted,no copy of $(HANDOFF_DIR)/bfe.lef could be written); \
+	    $(call planted_lines,$(HANDOFF_DIR)/bfe.lef,$(HANDOFF_FAULT)/bfe.lef,1,1,^>       LAYER Metal3 ;$$,the pin of s_axis_tvalid was not moved to Metal3) \
+	    status=0; $(HANDOFF_ENV) VIEW_CHECK=lef HANDOFF_LEF=$(HANDOFF_FAULT)/bfe.lef $(PNR) flow/check_views.tcl \
 	    > $(HANDOFF_FAULT)/lef.rpt 2>&1 || status=$$?; \
 	    $(call judge_fault,$@,$(HANDOFF_FAULT)/lef.rpt,^MISS lef pins: .*s_axis_tvalid layers Metal3,the moved pin)
 
@@ -215,23 +219,31 @@ handoff-lef-check-fault: $(HANDOFF_DIR)/bfe.lef $(RELEASE_DEF) $(HANDOFF_PIN_ORD
 # whole-die obstructions had it
 HANDOFF_CLOSED_LEF := $(HANDOFF_FAULT)/bfe_closed_pin.lef
 
-$(HANDOFF_CLOSED_LEF): $(HANDOFF_DIR)/bfe.lef
-	@mkdir -p $(@D)
-	awk 'FNR == NR { if ($$0 == "  PIN VDD") pin = 1; else if (pin && $$1 == "LAYER" && layer == "") layer = $$2; \
-	    else if (pin && $$1 == "RECT" && shape == "") shape = $$0; next } \
-	    { print } $$0 == "  OBS" { print "    LAYER " layer " ;"; print shape }' $< $< > $@
-	@if cmp -s $< $@; then echo "$@: no obstruction added"; rm -f $@; exit 1; fi
+# written by each target that uses it, so that a missing obstruction ends that target as not planted
+define close_supply_pin
+mkdir -p $(HANDOFF_FAULT) && \
+    awk 'FNR == NR { if ($$0 == "  PIN VDD") pin = 1; else if (pin && $$1 == "LAYER" && layer == "") layer = $$2; \
+    else if (pin && $$1 == "RECT" && shape == "") shape = $$0; next } \
+    { print } $$0 == "  OBS" { print "    LAYER " layer " ;"; print shape }' $(HANDOFF_DIR)/bfe.lef $(HANDOFF_DIR)/bfe.lef \
+    > $(HANDOFF_CLOSED_LEF) || $(call not_planted,no copy of $(HANDOFF_DIR)/bfe.lef could be written); \
+    $(call planted_lines,$(HANDOFF_DIR)/bfe.lef,$(HANDOFF_CLOSED_LEF),0,2,^>     (LAYER [A-Za-z0-9]+ ;|    RECT .+ ;)$$,no obstruction was added over the first VDD pin shape)
+endef
 
-handoff-lef-obstruction-fault: $(HANDOFF_CLOSED_LEF) $(RELEASE_DEF) $(HANDOFF_PIN_ORDER)
-	@status=0; $(HANDOFF_ENV) VIEW_CHECK=lef HANDOFF_LEF=$(HANDOFF_CLOSED_LEF) $(PNR) flow/check_views.tcl \
+handoff-lef-obstruction-fault: $(HANDOFF_DIR)/bfe.lef $(RELEASE_DEF) $(HANDOFF_PIN_ORDER)
+	@$(call close_supply_pin) \
+	    status=0; $(HANDOFF_ENV) VIEW_CHECK=lef HANDOFF_LEF=$(HANDOFF_CLOSED_LEF) $(PNR) flow/check_views.tcl \
 	    > $(HANDOFF_FAULT)/lef_closed_pin.rpt 2>&1 || status=$$?; \
 	    $(call judge_fault,$@,$(HANDOFF_FAULT)/lef_closed_pin.rpt,^MISS lef obstructions over pins: .* 1 pins \(VDD\),the closed supply pin)
 
 # the functional constraints sourcing the sign-off procedures again
 handoff-sdc-check-fault: $(HANDOFF_DIR)/bfe.v $(HANDOFF_MODES:%=$(HANDOFF_DIR)/bfe_%.sdc)
-	@mkdir -p $(HANDOFF_FAULT)
-	sed -e '1a source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/bfe_func.sdc > $(HANDOFF_FAULT)/bfe_func.sdc
-	@status=0; $(HANDOFF_ENV) VIEW_CHECK=sdc HANDOFF_SDC_func=$(HANDOFF_FAULT)/bfe_func.sdc HANDOFF_WORK=$(HANDOFF_FAULT) \
+	@mkdir -p $(HANDOFF_FAULT) && \
+	sed -e '1a source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/bfe_func.sdc > $(HANDOFF_FAULT)/bfe_func.sdc \
+	    || $(call not_planted,no copy of $(HANDOFF_DIR)/bfe_func.sdc could be written); \
+	    ! grep -q '^source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/bfe_func.sdc \
+	    || $(call not_planted,$(HANDOFF_DIR)/bfe_func.sdc sources the sign-off procedures already); \
+	    $(call planted_lines,$(HANDOFF_DIR)/bfe_func.sdc,$(HANDOFF_FAULT)/bfe_func.sdc,0,1,^> source /opt/signoff/sdc.tcl$$,the sign-off procedures were not sourced) \
+	    status=0; $(HANDOFF_ENV) VIEW_CHECK=sdc HANDOFF_SDC_func=$(HANDOFF_FAULT)/bfe_func.sdc HANDOFF_WORK=$(HANDOFF_FAULT) \
 	    $(PNR) flow/check_views.tcl > $(HANDOFF_FAULT)/sdc.rpt 2>&1 || status=$$?; \
 	    $(call judge_fault,$@,$(HANDOFF_FAULT)/sdc.rpt,^MISS sdc func: names no file,the sourced procedures)
 
@@ -256,9 +268,10 @@ $(CHIP_TRIAL_DIR)/chip_trial.pass: $(CHIP_TRIAL_DIR)/inputs.sha256
 	@touch $@
 
 # the trial on the abstract with a closed supply pin
-chip-trial-fault: $(HANDOFF_CLOSED_LEF) $(TECH_LEF) $(FLOW_SETTINGS) $(CHIP_POWER_SOURCES)
+chip-trial-fault: $(HANDOFF_DIR)/bfe.lef $(TECH_LEF) $(FLOW_SETTINGS) $(CHIP_POWER_SOURCES)
 	@mkdir -p $(CHIP_TRIAL_DIR)/fault
-	@status=0; $(CHIP_TRIAL_ENV) HANDOFF_LEF=$(HANDOFF_CLOSED_LEF) CHIP_TRIAL_DIR=$(CHIP_TRIAL_DIR)/fault $(PNR) \
+	@$(call close_supply_pin) \
+	    status=0; $(CHIP_TRIAL_ENV) HANDOFF_LEF=$(HANDOFF_CLOSED_LEF) CHIP_TRIAL_DIR=$(CHIP_TRIAL_DIR)/fault $(PNR) \
 	    flow/chip_trial.tcl > $(CHIP_TRIAL_DIR)/fault/chip_trial.rpt 2>&1 || status=$$?; \
 	    $(call judge_fault,$@,$(CHIP_TRIAL_DIR)/fault/chip_trial.rpt,^MISS chip_trial (joints: .*touches an obstruction|pins: .*without a joint: ),the closed supply pin)
 

@@ -271,3 +271,21 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      -
      -
      -
+   * - :doc:`scan_capture`
+     - 55376b4 on the release 1.4 layouts
+     - scan capture test of both blocks, 128 patterns, no captured bit wrong
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`fault_guards`
+     - release 1.4 layouts
+     - every fault target checks that its fault is planted
+     -
+     -
+     -
+     -
+     -
+     -

@@ -47,11 +47,15 @@ define clock_sessions
 	    $(call clock_session,$(1),$(CLOCK_CHECKS_DIR)/$(1),$(corner),$(mode),))) exit $$failed
 endef
 
-# $(call clock_fault,check,fault,expected line,what)
-# fails when the check reports the planted fault, and passes otherwise, so that ci can invert it
+# $(call clock_fault,check,fault,expected line,what,replacement)
+# fails when the check reports the planted fault, and passes otherwise, so that ci can invert it. The session
+# must report the replaced cell, and a cell that is already the replacement is no fault.
 define clock_fault
 	@mkdir -p $(CLOCK_CHECKS_DIR)/fault/$(2)
 	@failed=0; $(call clock_session,$(1),$(CLOCK_CHECKS_DIR)/fault/$(2),slow,func,$(2)) \
+	    awk '/^fault: .* replaced by $(5)$$/ && $$3 != "($(5))" { found = 1 } END { exit !found }' \
+	        $(CLOCK_CHECKS_DIR)/fault/$(2)/slow.func.rpt \
+	        || $(call not_planted,the session did not replace a cell by $(5)); \
 	    if (( failed != 0 )) && grep -qE '$(3)' $(CLOCK_CHECKS_DIR)/fault/$(2)/slow.func.rpt; then \
 	        echo "$@: the check failed on $(4), as it must"; exit 1; fi; \
 	    echo "$@: the check did not report $(4)"
@@ -67,12 +71,12 @@ clock-latency: $(CLOCK_SPEF)
 
 # the weakest buffer on the longest trunk net
 clock-slew-fault: $(CLOCK_SPEF)
-	$(call clock_fault,slew,weak_buffer,^MISS slew .* [1-9][0-9]* over,a weak trunk buffer)
+	$(call clock_fault,slew,weak_buffer,^MISS slew .* [1-9][0-9]* over,a weak trunk buffer,sg13g2_buf_1)
 
 # a delay cell in place of a buffer inside the tree. Where that buffer feeds every sink, as in release 1.4,
 # the delay shows as insertion delay over the limit rather than as spread.
 clock-latency-fault: $(CLOCK_SPEF)
-	$(call clock_fault,latency,delay_cell,^MISS latency .*(spread|insertion) over,a delay cell in the tree)
+	$(call clock_fault,latency,delay_cell,^MISS latency .*(spread|insertion) over,a delay cell in the tree,sg13g2_dlygate4sd3_1)
 
 # layers, widths and spacing of the clock nets, with the report for chip integration
 CLOCK_LAYERS_REPORT := $(CLOCK_CHECKS_DIR)/clock_layers.rpt
@@ -99,6 +103,8 @@ clock-layers-fault: $(CLOCK_DB)
 	    CLOCK_LAYERS_REPORT=$(CLOCK_CHECKS_DIR)/fault/lower_wire/clock_layers.rpt $(PNR) scripts/check_clock_layers.tcl \
 	    > $(CLOCK_CHECKS_DIR)/fault/lower_wire/clock_layers.log 2>&1 || status=$$?; \
 	    grep -E '^(fault|MISS|check_clock_layers)' $(CLOCK_CHECKS_DIR)/fault/lower_wire/clock_layers.log || true; \
+	    grep -qE '^fault: .* has a Metal2 wire of 50 um from' $(CLOCK_CHECKS_DIR)/fault/lower_wire/clock_layers.log \
+	        || $(call not_planted,the session did not add the Metal2 wire (exit $$status)); \
 	    if (( status != 0 )) && grep -qE '^MISS clock_layers .*: 50.00 um on Metal2' \
 	        $(CLOCK_CHECKS_DIR)/fault/lower_wire/clock_layers.log; then \
 	        echo "$@: the check failed on the Metal2 wire, as it must"; exit 1; fi; \

@@ -40,9 +40,9 @@ ADDRESSING_FAULT_LOG := $(ADDRESSING_FAULT_DIR)/sim.log
 test-addressing-fault:
 	@mkdir -p $(ADDRESSING_FAULT_DIR) && \
 	    sed 's/bank\[position % BANK_BITS\] = bank\[position % BANK_BITS\] ^ address\[position\];/bank = address[BANK_BITS-1:0];/' \
-	    rtl/bfe_address_gen.sv > $(ADDRESSING_FAULT_DIR)/bfe_address_gen.sv && \
-	    ! cmp -s rtl/bfe_address_gen.sv $(ADDRESSING_FAULT_DIR)/bfe_address_gen.sv \
-	    || { echo "$@: the bank fold could not be cut in a copy of rtl/bfe_address_gen.sv, no fault planted"; exit 0; }; \
+	    rtl/bfe_address_gen.sv > $(ADDRESSING_FAULT_DIR)/bfe_address_gen.sv \
+	    || $(call not_planted,no copy of rtl/bfe_address_gen.sv could be written); \
+	    $(call planted_lines,rtl/bfe_address_gen.sv,$(ADDRESSING_FAULT_DIR)/bfe_address_gen.sv,1,1,bank = address\[BANK_BITS-1:0\];,the bank fold could not be cut in a copy of rtl/bfe_address_gen.sv) \
 	    printf '%s\n' $(ADDRESSING_DEFINES) $(ADDRESSING_FAULT_DIR)/bfe_address_gen.sv $(ADDRESSING_DIR)/tb.sv \
 	    > $(ADDRESSING_FAULT_DIR)/files.f; \
 	    status=0; $(call SIMULATE,$(ADDRESSING_FAULT_DIR)/files.f,tb) > $(ADDRESSING_FAULT_LOG) 2>&1 || status=$$?; \

@@ -43,11 +43,14 @@ define run_check
 	    exit 1
 endef
 
-# $(call run_fault,bench name,folder,simulation,expected line,fault)
-# fails when the check catches the fault with the expected line, and passes otherwise, so that ci can invert it
+# $(call run_fault,bench name,folder,simulation,expected line,fault,define)
+# fails when the check catches the fault with the expected line, and passes otherwise, so that ci can invert it.
+# A fault switched on by a define counts only when the bench reports it planted.
 define run_fault
-	@status=0; $(3) > $(2)/sim.log 2>&1 || status=$$?; \
+status=0; $(3) > $(2)/sim.log 2>&1 || status=$$?; \
 	    grep -E '^$(1): ' $(2)/sim.log | head -n 6 || true; \
+	    $(if $(6),grep -q '^$(1): fault $(6) planted$$' $(2)/sim.log \
+	        || $(call not_planted,the bench did not report fault $(6) (exit $$status));) \
 	    if (( status != 0 )) && grep -q '^$(1): $(4)' $(2)/sim.log; then \
 	        echo "$@: the check failed on $(5), as it must"; exit 1; fi; \
 	    echo "$@: the check did not catch $(5) (exit $$status)"
@@ -69,7 +72,7 @@ reset-x:
 
 reset-x-fault:
 	@$(call write_list,$(CHECKS_BUILD)/$@,+define+HOLD_CORE_RESET $(RTL_MODELS) $(CHECKS_DIR)/reset_x_tb.sv)
-	$(call run_fault,reset-x,$(CHECKS_BUILD)/$@,$(call SIMULATE,$(CHECKS_BUILD)/$@/files.f,reset_x_tb),s_axis_tready is,a held core reset)
+	@$(call run_fault,reset-x,$(CHECKS_BUILD)/$@,$(call SIMULATE,$(CHECKS_BUILD)/$@/files.f,reset_x_tb),s_axis_tready is,a held core reset,HOLD_CORE_RESET)
 
 reset-x-netlist:
 	$(call need_layout,$(CHECK_NETLIST))
@@ -79,7 +82,7 @@ reset-x-netlist:
 reset-x-netlist-fault:
 	$(call need_layout,$(CHECK_NETLIST))
 	@$(call write_list,$(CHECKS_BUILD)/$@,+define+HOLD_CORE_RESET $(NETLIST_MODELS) $(CHECKS_DIR)/reset_x_tb.sv)
-	$(call run_fault,reset-x,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,reset_x_tb),s_axis_tready is,a held core reset)
+	@$(call run_fault,reset-x,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,reset_x_tb),s_axis_tready is,a held core reset,HOLD_CORE_RESET)
 
 # shift through every chain of the netlist, watching a port of every macro and the second port of each of
 # the 2 x LANES banks
@@ -98,9 +101,13 @@ scan-shift-fault:
 	$(call need_layout,$(CHECK_NETLIST) $(CHAIN_LIST))
 	@$(call write_list,$(CHECKS_BUILD)/$@,+incdir+$(CHECKS_BUILD)/$@ $(SCAN_MODELS) $(CHECK_NETLIST) \
 	    $(CHECKS_DIR)/scan_shift_tb.sv)
-	sed '$$d' $(CHAIN_LIST) > $(CHECKS_BUILD)/$@/scan_chains.txt
-	@python3 $(CHECKS_DIR)/chain_lengths.py $(CHECKS_BUILD)/$@/scan_chains.txt $(CHECKS_BUILD)/$@/chain_lengths.svh
-	$(call run_fault,scan-shift,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,scan_shift_tb),chain [0-9]* of,a chain one flop short)
+	@sed '$$d' $(CHAIN_LIST) > $(CHECKS_BUILD)/$@/scan_chains.txt \
+	    && python3 $(CHECKS_DIR)/chain_lengths.py $(CHAIN_LIST) $(CHECKS_BUILD)/$@/chain_lengths_full.svh > /dev/null \
+	    && python3 $(CHECKS_DIR)/chain_lengths.py $(CHECKS_BUILD)/$@/scan_chains.txt $(CHECKS_BUILD)/$@/chain_lengths.svh \
+	    || $(call not_planted,no chain could be shortened in a copy of $(CHAIN_LIST)); \
+	    $(call planted_lines,$(CHAIN_LIST),$(CHECKS_BUILD)/$@/scan_chains.txt,1,0,,no flop was left out of the chain list) \
+	    $(call planted_lines,$(CHECKS_BUILD)/$@/chain_lengths_full.svh,$(CHECKS_BUILD)/$@/chain_lengths.svh,1,1,CHAIN_LENGTH,no chain length changed) \
+	    $(call run_fault,scan-shift,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,scan_shift_tb),chain [0-9]* of,a chain one flop short)
 
 # test mode held off while shifting, so the enable flops reach the macros
 scan-shift-memory-fault:
@@ -108,7 +115,7 @@ scan-shift-memory-fault:
 	@$(call write_list,$(CHECKS_BUILD)/$@,+define+SCAN_MODE_OFF +incdir+$(CHECKS_BUILD)/$@ $(SCAN_MODELS) \
 	    $(CHECK_NETLIST) $(CHECKS_DIR)/scan_shift_tb.sv)
 	@python3 $(CHECKS_DIR)/chain_lengths.py $(CHAIN_LIST) $(CHECKS_BUILD)/$@/chain_lengths.svh
-	$(call run_fault,scan-shift,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,scan_shift_tb),memory enabled during shift,memory enables left on in shift)
+	@$(call run_fault,scan-shift,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,scan_shift_tb),memory enabled during shift,memory enables left on in shift,SCAN_MODE_OFF)
 
 # echo bus latency on the netlist
 echo-latency-netlist:
@@ -119,7 +126,7 @@ echo-latency-netlist:
 echo-latency-netlist-fault:
 	$(call need_layout,$(CHECK_NETLIST))
 	@$(call write_list,$(CHECKS_BUILD)/$@,+define+ECHO_LATENCY=3 $(NETLIST_MODELS) $(CHECKS_DIR)/echo_latency_tb.sv)
-	$(call run_fault,echo-latency,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,echo_latency_tb),cycle [0-9]*,an expected latency of 3)
+	@$(call run_fault,echo-latency,$(CHECKS_BUILD)/$@,$(call SIMULATE_NETLIST,$(CHECKS_BUILD)/$@/files.f,echo_latency_tb),cycle [0-9]*,an expected latency of 3,ECHO_LATENCY=3)
 
 # macros held disabled in test mode while the core runs lines, on the RTL
 test-mode-memory:
@@ -128,9 +135,7 @@ test-mode-memory:
 
 # the banks' read enables taken without test mode
 test-mode-memory-fault:
-	rm -rf $(CHECKS_BUILD)/$@ && mkdir -p $(CHECKS_BUILD)/$@
-	cp -r rtl $(CHECKS_BUILD)/$@/
-	patch -s -p1 -d $(CHECKS_BUILD)/$@ < tests/mutants/bank_test_mode.patch
-	@$(call write_list,$(CHECKS_BUILD)/$@,+define+MEMORY_PORTS=$(MEMORY_PORTS) $(CHECK_DEFINES) $(CHECK_MODELS) \
-	    $(addprefix $(CHECKS_BUILD)/$@/,$(RTL_SOURCES)) $(CHECKS_DIR)/test_mode_tb.sv)
-	$(call run_fault,test-mode,$(CHECKS_BUILD)/$@,$(call SIMULATE,$(CHECKS_BUILD)/$@/files.f,test_mode_tb),memory enabled in test mode,bank read enables left on in test mode)
+	@$(call plant_patch,$(CHECKS_BUILD)/$@,tests/mutants/bank_test_mode.patch) \
+	    $(call write_list,$(CHECKS_BUILD)/$@,+define+MEMORY_PORTS=$(MEMORY_PORTS) $(CHECK_DEFINES) $(CHECK_MODELS) \
+	    $(addprefix $(CHECKS_BUILD)/$@/,$(RTL_SOURCES)) $(CHECKS_DIR)/test_mode_tb.sv); \
+	    $(call run_fault,test-mode,$(CHECKS_BUILD)/$@,$(call SIMULATE,$(CHECKS_BUILD)/$@/files.f,test_mode_tb),memory enabled in test mode,bank read enables left on in test mode)

@@ -10,6 +10,7 @@ module echo_latency_tb;
   localparam int REPORT_LIMIT = 10;
 `ifdef ECHO_LATENCY
   localparam int LATENCY = `ECHO_LATENCY;
+  initial $display("echo-latency: fault ECHO_LATENCY=%0d planted", LATENCY);
 `else
   localparam int LATENCY = 2;
 `endif

@@ -61,6 +61,7 @@ module reset_x_tb;
   // fault: the synchronized core reset is held inactive, so the core never leaves X
 `ifdef HOLD_CORE_RESET
   initial begin
+    $display("reset-x: fault HOLD_CORE_RESET planted");
 `ifdef NETLIST
     force dut.\u_core_reset_sync.second_stage  = 1'b1;
 `else

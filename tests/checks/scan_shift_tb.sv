@@ -58,6 +58,10 @@ module scan_shift_tb;
     .scan_out(scan_out)
   );
 
+`ifdef SCAN_MODE_OFF
+  initial $display("scan-shift: fault SCAN_MODE_OFF planted");
+`endif
+
   // echo_clk lags by a quarter period, so that a chain that passes from core_clk to echo_clk loses a bit
   always #(SHIFT_PERIOD / 2) core_clk = ~core_clk;
 

@@ -76,7 +76,8 @@ release-compare:
 # the comparison reports the difference, and passes otherwise, so that ci can invert it.
 release-compare-fault:
 	@mkdir -p $(BUILD_ROOT)/compare
-	@status=0; $(MAKE) --no-print-directory release-compare COMPARE_BUILD=$(BUILD_ROOT)/compare/fault \
+	@$(call plant_patch,$(BUILD_ROOT)/compare/fault_plant,$(COMPARE_FAULT_PATCH)) \
+	    status=0; $(MAKE) --no-print-directory release-compare COMPARE_BUILD=$(BUILD_ROOT)/compare/fault \
 	    COMPARE_PATCH=$(COMPARE_FAULT_PATCH) > $(BUILD_ROOT)/compare/fault.txt 2>&1 || status=$$?; cat $(BUILD_ROOT)/compare/fault.txt; \
 	    if (( status != 0 )) && grep -q '^compare: first mismatch' $(BUILD_ROOT)/compare/fault.txt; then \
 	        echo "$@: the comparison failed on the shortened gate enable, as it must"; exit 1; fi; \
