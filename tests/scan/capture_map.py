@@ -267,6 +267,14 @@ def main():
                 include.write(f"  reference.{escape(name)}.state = loaded[{chain}][{position}];\n")
         include.write("endtask\n\n")
 
+        include.write("task automatic check_resets();\n")
+        include.write("  reset_checks++;\n")
+        for chain, names in enumerate(chains):
+            for name in names:
+                include.write(f"  if (dut.{escape(name)}.RESET_B !== 1'b1) reset_not_held(\"{name}\", "
+                              f"dut.{escape(name)}.RESET_B);\n")
+        include.write("endtask\n\n")
+
         include.write("task automatic read_reference();\n")
         for chain, names in enumerate(chains):
             for position, name in enumerate(names):

@@ -29,7 +29,7 @@ scan-capture:
 	$(call scan_capture,$(SCAN_BUILD)/capture,$(RELEASE_NETLIST))
 
 # the first register of chain 0 takes the data net of the second one, so it still shifts but captures the
-# neighbour's value; exit 0 where the fault could not be planted, so that the inverted step fails
+# neighbour's value
 SCAN_FAULT_BUILD := $(SCAN_BUILD)/fault
 SCAN_FAULT_REGISTER := 0:0
 SCAN_FAULT_DONOR := 0:1
@@ -38,9 +38,8 @@ scan-capture-fault:
 	@mkdir -p $(SCAN_FAULT_BUILD); \
 	    python3 $(SCAN_DIR)/move_data_input.py --chains $(SCAN_CHAINS) --netlist $(RELEASE_NETLIST) \
 	        --out $(SCAN_FAULT_BUILD)/final.v --register $(SCAN_FAULT_REGISTER) --donor $(SCAN_FAULT_DONOR) \
-	        || { echo "$@: FAULT NOT PLANTED, the data input could not be moved"; exit 0; }; \
-	    changed=$$(diff $(RELEASE_NETLIST) $(SCAN_FAULT_BUILD)/final.v | grep -c '^>' || true); \
-	    if [[ $$changed != 1 ]]; then echo "$@: FAULT NOT PLANTED, $$changed lines changed instead of 1"; exit 0; fi; \
+	        || $(call not_planted,the data input of $(SCAN_FAULT_REGISTER) could not be moved); \
+	    $(call planted_lines,$(RELEASE_NETLIST),$(SCAN_FAULT_BUILD)/final.v,1,1,\.D.,the data input was not moved) \
 	    status=0; $(MAKE) --no-print-directory scan-capture SCAN_BUILD=$(SCAN_FAULT_BUILD) \
 	        RELEASE_NETLIST=$(SCAN_FAULT_BUILD)/final.v > $(SCAN_FAULT_BUILD)/run.txt 2>&1 || status=$$?; \
 	    grep '^scan-capture: ' $(SCAN_FAULT_BUILD)/run.txt | head -n 8; \

@@ -207,10 +207,12 @@ module scan_capture_tb;
     fork
       begin
         #(SHIFT_PERIOD / 2) reference_core_clk = 1'b1;
+        check_resets();
         #(SHIFT_PERIOD / 2) reference_core_clk = 1'b0;
       end
       begin
         #(SHIFT_PERIOD * 3 / 4) reference_echo_clk = 1'b1;
+        check_resets();
         #(SHIFT_PERIOD / 2) reference_echo_clk = 1'b0;
       end
       begin
@@ -226,6 +228,16 @@ module scan_capture_tb;
   int memory_ports = 0;
   int memory_edges = 0;
   int memory_enables = 0;
+
+  // reset pins of the routed netlist's registers, read at every capture edge
+  int reset_checks = 0;
+  int register_resets = 0;
+
+  task automatic reset_not_held(string name, logic reset_n);
+    if (register_resets < 5)
+      $display("scan-capture: reset pin of %s is %b at %0.0f ns", name, reset_n, $realtime);
+    register_resets++;
+  endtask
 
   initial begin
     name_registers();
@@ -273,6 +285,8 @@ module scan_capture_tb;
              registers_both, registers_changed);
     $display("scan-capture: %0d macro ports, %0d macro clock edges, %0d with a memory enable not low", memory_ports,
              memory_edges, memory_enables);
+    $display("scan-capture: %0d register reset pins read at %0d capture edges, %0d times not high", REGISTERS,
+             reset_checks, register_resets);
     if (MACRO_DATA_REGISTERS > MASK_LIMIT || most_masked > MASK_LIMIT)
       report("more bits masked than the specification allows");
     if (compared != PATTERNS * REGISTERS)
@@ -281,6 +295,10 @@ module scan_capture_tb;
       report("no macro clock edge seen");
     if (memory_enables != 0)
       report("memory enabled during the capture test");
+    if (reset_checks != 2 * PATTERNS)
+      report($sformatf("reset pins read at %0d capture edges, %0d expected", reset_checks, 2 * PATTERNS));
+    if (register_resets != 0)
+      report("a register reset was not held inactive in test mode");
     if (errors == 0) begin
       $display("scan-capture: PASS");
       $finish;
