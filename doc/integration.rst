@@ -351,16 +351,16 @@ scan_chains.txt lists every chain from position 0, the flip-flop next to scan_in
      - 260
      - scan_in[0]
      - scan_out[0]
-   * - 1
+   * - 1 to 31
      - core_clk
-     - 401
-     - scan_in[1]
-     - scan_out[1]
-   * - 2 to 31
-     - core_clk
-     - 402 each
+     - 404 each
      - scan_in[k]
      - scan_out[k]
+
+A capture cycle is one shift period with scan_en at 0, holding one rising edge of core_clk and, a quarter period later, one of echo_clk (interface specification, section Scan test).
+The registers that take the macros' read data capture unknown values and must be masked: read_data of each bank, sin_3 and cos_3 of each table, stage3_tail and stage3_seam of the blender, 576 flip-flops (384 in the derivative).
+Every other flip-flop captures a known value, which ``make scan-capture`` compares with the synthesized netlist over 128 random patterns (run record Scan capture).
+No ATPG patterns come with the block.
 
 The chip connects each chain to a tester channel of its own, in chain order.
 Where it joins chains to save channels, it joins core_clk chains only, because chain 0 shifts on echo_clk and the block has no lockup latches.

@@ -12,6 +12,10 @@ Each release is rebuilt and signed off from a checkout of its own commit, and on
      - commit
      - change
      - command in a checkout of the commit
+   * - 1.5
+     - 670f0ef
+     - a scan capture test of both routed netlists and fault targets that check their fault is planted, on the databases of releases 1.4 and 1.3
+     - ``make signoff SIGNOFF_ARGS=--release`` (four-lane) and ``make signoff LANES=2 SIGNOFF_ARGS=--release`` (derivative)
    * - 1.4
      - e52cb6a
      - the four-lane block on a new database with clock gate groups within 200 um, 4.46 mW less than release 1.2, beside the derivative of release 1.3
@@ -34,6 +38,61 @@ Each release is rebuilt and signed off from a checkout of its own commit, and on
      - ``make signoff SIGNOFF_ARGS=--release``
 
 The run records of each release are listed in Runs.
+
+Release 1.5
+-----------
+
+Release 1.5 adds tests and changes no database.
+``make scan-capture`` loads 128 random patterns into the 32 scan chains of each routed netlist, captures once with each clock and compares every unloaded bit with the synthesized netlist before scan insertion, loaded by register name (run record Scan capture).
+Its capture cycle and the bits that may be unknown after it are specified in the interface specification, section Scan test.
+No captured bit differed and no bit was unknown outside the registers that take the macros' read data, so capture found no design fault and both databases stand.
+Every fault target now checks that its fault was planted before it counts a catch (run record Planted faults).
+The hand-off manifests keep the releases of their databases, 1.4 for bfe and 1.3 for bfe_lanes2.
+
+Release 1.5 is commit 670f0ef.
+Each run below ran in a clean clone of that commit with an empty HOME.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time
+     - result
+   * - ``make signoff SIGNOFF_ARGS=--release``
+     - 53 min 6 s
+     - final DEF byte for byte that of release 1.4 (sha256 06612a7bc6cf...), goals and record met, 20 own steps passed
+   * - ``make signoff LANES=2 SIGNOFF_ARGS=--release``
+     - 39 min 58 s
+     - final DEF byte for byte that of release 1.3 (sha256 13df589aa070...), goals and record met, 35 own steps passed
+   * - ``bash .ci/run``
+     - 23 min 38 s
+     - three lists side by side, 0 listed and 0 failed in each
+
+The two sign-off runs ran side by side, and CI ran after them.
+The four-lane sign-off ended::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    power-split-fault: the split failed on the changed instance power, as it must
+    signoff: 20 passed, 0 listed in signoff/pending, 0 failed
+
+The derivative's ended::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bfe_lanes2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    power-split-fault: the split failed on the changed instance power, as it must
+    signoff: 35 passed, 0 listed in signoff/pending, 0 failed
+
+and CI ended::
+
+    [bfe_lanes2] ci: 24 passed, 0 listed in signoff/pending, 0 failed
+    [bfe] [rtl] ci: 17 passed, 0 listed in signoff/pending, 0 failed
+    [bfe] [layout] ci: 36 passed, 0 listed in signoff/pending, 0 failed
+
+The scan capture test ran in both sign-off runs with the figures of its run record, in 71 s at four lanes and 28 s at two.
+The kit's density rules and any check inside the SRAM macros were not run.
 
 Release 1.4
 -----------

@@ -156,3 +156,19 @@ Not checked
 
 - CI was measured once, while other layout runs of about 8 to 12 threads shared the machine, so its time can differ by a few minutes from one run to the next.
 - The first measured run came before the changes to the addressing summary line and to the cases check, and the run of commit e52cb6a after them.
+
+Scan capture in CI
+------------------
+
+Release 1.5 adds ``scan-capture`` and ``!scan-capture-fault`` after routing to the four-lane layout list and to the derivative's list, so the layout list holds 36 steps and the derivative's 24.
+CI of commit 670f0ef in a fresh clone, with an empty HOME and nothing else running, took 23 min 38 s (19 min 12 s at e52cb6a).
+The capture test and its fault took 59 s and 66 s in the four-lane layout list and 60 s and 65 s in the derivative's, and the four-lane final stage took 264 s.
+
+::
+
+    [bfe_lanes2] ci: 24 passed, 0 listed in signoff/pending, 0 failed
+    [bfe] [rtl] ci: 17 passed, 0 listed in signoff/pending, 0 failed
+    [bfe] [layout] ci: 36 passed, 0 listed in signoff/pending, 0 failed
+    real	23m37.562s
+
+An earlier CI of commit 55376b4, with the capture test but before the fault guards, ran beside other simulations and proofs and took 24 min 9 s, with the function step at 742 s against 585 s here.
