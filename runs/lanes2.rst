@@ -182,7 +182,7 @@ The project's own steps of ``make signoff LANES=2`` ran one by one on the same l
     bench-internal: 12 passed, 0 failed
     test-mode: 30720 bank reads and 30720 bank writes requested, 396 of 396 beats sent, 3 lines out
     beat-count-equivalence: the mutant is equivalent to the design
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... (synthesized, placed and routed netlists)
+    (equivalence: the synthesized, placed and routed netlists each proved equivalent to the RTL, exit 0)
     PASS slew core_clk slow func: 12690 pins, worst 0.284 ns at clkbuf_leaf_0_u_packet_decoder__0001_/A, 0 over 0.500 ns
     PASS slew echo_clk slow func: 346 pins, worst 0.336 ns at clkbuf_0_echo_clk/A, 0 over 0.500 ns
     PASS latency core_clk slow func: 8533 pins, 1.517 ns at g_bank[2].u_bank.u_sram.g_512x32.u_macro/A_CLK to 1.993 ns
