@@ -275,7 +275,7 @@ Malformed input
 ---------------
 
 The input is framed on s_axis_tlast, so a fault upstream costs at most one line.
-Every discarded beat is accepted (s_axis_tready is 1 for it at the normal rate) and sets the dropped mark.
+Every discarded beat is accepted at one beat a cycle, at either lane count, and sets the dropped mark.
 The dropped mark is reported in m_axis_tuser[12] and m_axis_tuser[13] of the next line whose data packet starts, and is then cleared.
 That line also discards any held tail and is output unblended.
 
@@ -287,12 +287,8 @@ That line also discards any held tail and is output unblended.
      - outcome
    * - first beat of a packet with s_axis_tuser = 1 that is not a header (wrong sync or type)
      - discarded up to and including s_axis_tlast
-   * - line configuration with an illegal N, L or M
+   * - line configuration that has an illegal N, L or M, ends before beat 3 (s_axis_tlast on beat 0, 1 or 2), or has no s_axis_tlast on beat 3
      - discarded up to s_axis_tlast; the next data packet is discarded too, even if seam packets or undecodable packets come between, unless a legal line configuration comes first
-   * - line configuration whose s_axis_tlast comes before beat 3
-     - discarded; the data packet that follows is discarded too
-   * - line configuration without s_axis_tlast on beat 3
-     - discarded up to s_axis_tlast; the data packet that follows is discarded too
    * - a line configuration header while another configuration waits for its data packet
      - the waiting configuration is discarded, which sets the dropped mark, and the new one takes its place if it is legal
    * - data packet with no waiting configuration
@@ -316,7 +312,7 @@ Seam packets
 A seam packet is written into the seam table, 64 words of four weights.
 Seam sample i (0 to M'-1) of the head is blended with weight i.
 A seam packet that arrives while a line is between its start and the end of its head blend is held, with s_axis_tready at 0, until the head blend has ended, so it applies from the next blend on.
-While no line is in that window, it is written at once, two table words a beat, so it is taken at one beat every two cycles.
+While no line is in that window, it is written at once, two table words a beat, so it is taken at one beat every two cycles, the first beats possibly faster while the input buffer fills.
 Taking a seam packet's header makes the seam table invalid.
 The header itself waits while a line is in that window.
 A seam packet of exactly one beat, the header with s_axis_tlast, returns the blender to the default ramp and does not set the dropped mark.
@@ -329,7 +325,7 @@ Blending
 --------
 
 The tail carries the exponent of the line that left it, e_t, and the head the exponent of its own line, e_h.
-The part with the smaller exponent is shifted right by min(difference, 16), with rounding.
+Each part p of the sample with the smaller exponent, head or tail, is shifted right by s = min(difference, 16) and rounded half up, as (p + 2^(s-1)) >> s with an arithmetic shift when s is above 0.
 Each part of each sample is then blended as y = h + ((w (t - h) + 2^15) >> 16), with w the sample's weight.
 A blended beat carries the exponent max(e_t, e_h).
 
