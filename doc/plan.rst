@@ -298,11 +298,17 @@ In release 1.4 tables 1 to 3 arrive 0.15 to 0.20 ns earlier, and table 0 keeps i
 An earlier macro clock costs setup slack at the table's address and data inputs, which have several nanoseconds to spare, and helps their hold.
 The figures of the release layout are in the run record Release 1.4.
 
-The layout stages repair toward margins that cover the difference between their own timing and sign-off's.
+The layout stages repair toward margins that cover most of the difference between their own timing and sign-off's.
 Setup is repaired to 0.2 ns, because sign-off read a reset recovery 0.23 ns and a bank read 0.18 ns below the layout stages' figures, both on long wires at the slow corner.
-Hold is repaired to 0.1 ns at the slow and fast corners, and to 0.15 ns at the macro inputs and the input port registers, whose clock pins take 0.1 ns of hold uncertainty in the layout stages alone.
-Sign-off read the seam table's inputs 0.11 ns below the layout stages' figure, with the macro clock 0.2 ns behind the registers' clock, and the echo input registers 0.12 ns below it, since their port budget counts from the clock of the east echo registers.
-Transition keeps a margin of 30 % and load one of 15 %, because sign-off scales the slow corner's capacitance by 1.12 and read a hold cell's input transition 25 % above the layout stages' figure.
+Hold is repaired to 0.1 ns at every endpoint at the slow and fast corners, the input port registers included.
+The macros' clock pins take 0.1 ns of hold uncertainty in the layout stages alone, 0.05 ns above the constraints, so the macro inputs are repaired with 0.05 ns more.
+That covers the seam table's inputs, which sign-off read 0.11 ns below the layout stages' figure, with the macro clock 0.2 ns behind the registers' clock.
+It does not cover the echo input registers, which sign-off reads 0.12 ns below the layout stages' figure, since their port budget counts from the clock of the east echo registers.
+Routing trial R failed hold there at the fast corner by 0.023 ns (run record Routing reserve).
+The release layouts pass there, but an ECO or a rebuild on these settings must check fast-corner hold at the echo input registers.
+Transition keeps a margin of 20 % and load one of 15 %, because sign-off scales the slow corner's capacitance by 1.12.
+Sign-off read two transitions of trial R at 1.25 ns against the 1.2 ns limit, so the same ECO or rebuild must check data transitions too.
+Trial S gave the input port registers the macros' hold margin and raised the transition margin to 30 %, and its global route overflowed along the edge strips.
 
 The routed trees of release 1.4 have 1,022 nets above the leaf level.
 At the slow corner core_clk arrives at its registers and macro clock pins between 1.813 ns and 2.177 ns and echo_clk between 1.202 and 1.407 ns, with a worst clock transition of 0.338 and 0.408 ns, as ``make clock-latency`` and ``make clock-slew`` read.
