@@ -86,7 +86,7 @@ First review
    * - 14
      - A port path through logic would make the port budgets depend on placement.
      - low
-     - Every input port goes straight into a flip-flop and every output port comes straight from one, placed at the pins.
+     - Every input port of the streams and the echo bus goes straight into a flip-flop, except m_axis_tready, which enables the output port registers and the output buffer's read, and every output port comes straight from one, placed at the pins.
      - placement run record, port paths
    * - 15
      - The inverse transform, bit-reversed in and natural out, needs twiddles in bit-reversed group order.

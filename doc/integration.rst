@@ -317,7 +317,10 @@ Port timing
      - 50 % of the period
 
 Delays count from the mean clock arrival at the block's port registers.
-Every input goes straight into a flip-flop and every output comes straight from one, so the budgets do not depend on logic inside the block.
+Every input of the streams and the echo bus but m_axis_tready goes straight into a flip-flop, and every output comes straight from one, so those budgets do not depend on logic inside the block.
+m_axis_tready forms the load enable of the output port registers (m_axis_tvalid, m_axis_tdata, m_axis_tuser, m_axis_tlast) and, through the output buffer's read, reaches the buffer's read index, beat count, free count and credit.
+That path is timed against the m_axis budget and met in the release sign-off runs.
+scan_en and scan_mode also reach logic inside the block, within their own budget.
 Each port expects a driver no stronger than sg13g2_buf_4 and a load of 20 fF.
 
 Parasitics and timing models

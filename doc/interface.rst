@@ -5,7 +5,9 @@ The burst focusing engine ``bfe`` has two input streams and two output streams.
 The input stream on core_clk carries configuration packets and one azimuth line at a time.
 The output stream on core_clk carries the focused, blended lines to the downlink compressor.
 The raw-echo bus on echo_clk passes through the block with a fixed latency and no other function.
-Every input port is captured by a flip-flop and every output port is driven by a flip-flop.
+Every input port of the two streams and the echo bus is captured by a flip-flop, except m_axis_tready, and every output port is driven by a flip-flop.
+m_axis_tready forms the load enable of the output port registers (m_axis_tvalid, m_axis_tdata, m_axis_tuser, m_axis_tlast) and, through the output buffer's read, reaches the buffer's read index, beat count, free count and credit.
+scan_en and scan_mode also reach logic inside the block.
 
 Ports
 -----
