@@ -398,7 +398,7 @@ It differs from the four-lane block where this table says, and is the same every
      - signoff/power_sources.toml
      - signoff/power_sources_lanes2.toml, for the same chip straps (10 um, each net every 100.8 um)
    * - scan chains
-     - 32, chain 0 on echo_clk with 260 flip-flops, 401 or 402 on core_clk
+     - 32, chain 0 on echo_clk with 260 flip-flops, 404 on core_clk
      - 32, chain 0 on echo_clk with 260 flip-flops, 274 or 275 on core_clk
 
 Known weaknesses
