@@ -597,7 +597,10 @@ close $out
 stage_report final
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/final.rpt
 macro_hold_report final
-clock_report final
+set clock_over [clock_report final $rules]
+if {$clock_over > 0} {
+  error "eco: $clock_over clock pins over the clock slew bound, see reports/final.clock.rpt"
+}
 
 write_db $::env(FLOW_DIR)/10_eco.odb
 write_db $::env(FLOW_DIR)/final.odb

@@ -6,7 +6,7 @@ PICTURE := runs/bfe$(VARIANT)_placed.png
 PICTURE_WIDTH := 1200
 
 FLOW_SETTINGS_FILES := $(sort flow/settings.tcl $(FLOW_SETTINGS))
-FLOW_COMMON := flow/load.tcl flow/report.tcl flow/clock_tree.tcl $(FLOW_SETTINGS_FILES) $(LIBS_SLOW) $(LIBS_FAST) $(SDC) $(GRADE_SDC) \
+FLOW_COMMON := flow/load.tcl flow/report.tcl flow/cut_resistance.tcl flow/clock_tree.tcl $(FLOW_SETTINGS_FILES) $(LIBS_SLOW) $(LIBS_FAST) $(SDC) $(GRADE_SDC) \
     /opt/signoff/sdc.tcl tools/tools.mk $(PNR_HOOK_FILES) flow/flow.mk
 FLOW_WORDS := $(PNR_VERSION) $(THREADS) $(SDC_MODE) $(LANES)
 

@@ -1,3 +1,5 @@
+source flow/cut_resistance.tcl
+
 proc stage_report {stage} {
   set path $::env(FLOW_DIR)/reports/$stage.rpt
   file mkdir [file dirname $path]
@@ -43,11 +45,28 @@ proc macro_hold_report {stage} {
   }
 }
 
-# latency, skew and the slew at every pin on a clock net
-proc clock_report {stage} {
+# latency, skew and the slew at every pin on a clock net, against the clock limit less slew_margin. On
+# extracted wires (rules given) the slews are read on a second extraction with the kit's resistance for each
+# via cut: the platform's RC settings, which the flow's timing keeps, leave the vias almost without
+# resistance, and the flow then read 0.27 ns at the far echo branches of the release 1.4 layout where
+# sign-off read 0.52 ns. Returns the number of pins over the bound.
+proc clock_report {stage {rules ""}} {
   set path $::env(FLOW_DIR)/reports/$stage.clock.rpt
   set out [open $path w]
   set limit $::clock_slew_limit
+  set bound [expr {$limit * (1.0 - $::slew_margin / 100.0)}]
+  set tech [ord::get_db_tech]
+  if {$rules ne ""} {
+    set kept {}
+    dict for {name ohms} [kit_cut_resistance] {
+      set layer [$tech findLayer $name]
+      lappend kept $layer [$layer getResistance]
+      $layer setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $rules -for_timing
+    puts $out "slews on wires extracted with the technology LEF's resistance for each via cut"
+  }
+  set total_over 0
   foreach clock [lmap item [all_clocks] {get_name $item}] {
     set worst 0.0
     set worst_pin ""
@@ -64,7 +83,7 @@ proc clock_report {stage} {
         }
         set slew [get_property $pin slew_max]
         incr count
-        if {$slew > $limit} {
+        if {$slew > $bound} {
           incr over
         }
         if {$slew > $worst} {
@@ -73,12 +92,22 @@ proc clock_report {stage} {
         }
       }
     }
-    puts $out [format "%-8s clock slew worst %.3f ns at %s, %d pins, %d over %.1f ns" $clock $worst $worst_pin \
-      $count $over $limit]
+    set line [format "%-8s clock slew worst %.3f ns at %s, %d pins, %d over %.2f ns (%.1f ns less %g %%)" \
+      $clock $worst $worst_pin $count $over $bound $limit $::slew_margin]
+    puts $out $line
+    puts $line
+    incr total_over $over
   }
   close $out
   foreach corner {slow fast} {
     report_clock_latency -corner $corner -digits 3 >> $path
     report_clock_skew -corner $corner -digits 3 >> $path
   }
+  if {$rules ne ""} {
+    foreach {layer ohms} $kept {
+      $layer setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $rules -for_timing
+  }
+  return $total_over
 }

@@ -65,5 +65,5 @@ extract_parasitics -ext_model_file $rules -for_timing
 stage_report 9_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(FLOW_DIR)/reports/9_route.rpt
 macro_hold_report 9_route
-clock_report 9_route
+clock_report 9_route $rules
 write_db $::env(FLOW_DIR)/9_route.odb
