@@ -192,6 +192,29 @@ proc power_figures {block} {
 extract_parasitics -ext_model_file $rules -for_timing
 remove_fillers
 
+# long clock runs
+# Repeaters go on the clock runs longer than clock_run_reach (repeat_clock_runs), ahead of the macro clock
+# step and the repairs, which then see the trees' new latency. The new nets get the trunk rule and layers,
+# and the nets whose pins changed are routed again.
+set run_nets {}
+if {[llength $clock_run_reach] > 0} {
+  global_route -start_incremental
+  set cells [cell_places $block]
+  set pins_before [net_pins $block]
+  set run_nets [repeat_clock_runs $block]
+  foreach net $run_nets {
+    assign_ndr -ndr $trunk_rule -net [$net getName]
+  }
+  if {[llength $run_nets] > 0} {
+    route_on_layers $clock_layers [lmap net $run_nets {sta::db_net_to_sta $net}]
+  }
+  legalize_changed $block $cells
+  lassign [clear_changed_wires $block $pins_before] changed cleared
+  route_changed $reports
+  extract_parasitics -ext_model_file $rules -for_timing
+  puts "eco: clock run repeaters [llength $run_nets], $changed nets routed again"
+}
+
 # table macro clocks
 # The step runs on the macros of early_clock_masters, the tables and, with two lanes, the banks.
 # A table's read takes most of the cycle and goes to capture registers that the tree clocks earlier than
@@ -568,6 +591,7 @@ if {$rounds == 0} {
 } else {
   puts $out "repair rounds: $rounds"
 }
+puts $out "clock run repeaters: [llength $run_nets]"
 puts $out "clock trunk reroutes: $trunk_rounds, narrow pieces left [llength $pieces]"
 set line [format "%-36s" ""]
 foreach {label values} $columns {

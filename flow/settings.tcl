@@ -94,6 +94,14 @@ set cts_max_skew 0.1
 set cts_sink_slew 0.2
 set clock_slew_limit 0.5
 set clock_gate_master sg13g2_slgcp_1
+# clocks whose trees run no wire above the registers farther than this many um from its driver to a load;
+# the ECO stage gives a longer run a repeater of clock_run_buffer on the routed database. The echo registers stand at the west edge (input stage)
+# and the east edge (output stage), so the echo tree's root stands mid-core, about 1,300 um from its port and
+# from its branches on either side. In the release 1.4 layout, sign-off read 0.518 ns at the slow corner at
+# the far west branches, over the clock limit of 0.5 ns, and 0.441 ns at the root. The core_clk tree runs
+# up to 1,272 um, with 0.372 ns at most, and keeps the tree as built.
+set clock_run_reach {echo_clk 700.0}
+set clock_run_buffer sg13g2_buf_16
 # after routing, a table macro's clock is brought to within this much of the tree's earliest register
 # arrival at the slow corner, from nets within this many um of the macro's clock buffer, as long as the
 # tree's spread stays within this bound, 0.1 ns inside the specification's skew of 0.6 ns. A feed 418 um off

@@ -18,6 +18,9 @@ set store_band 30.24
 # tree stage, and after routing they are brought forward again like the tables' where they lag.
 set lead_clock_masters [list $bank_master]
 set early_clock_masters [list $table_master $bank_master]
+# The derivative's core is 407 um narrower. Its echo tree runs up to 1,123 um, and sign-off read 0.341 ns
+# at most on its clock pins at the slow corner in the release 1.3 layout, so it keeps the tree as built.
+set clock_run_reach {}
 
 # clock gate copies
 # A gate's registers lie closer together than at four lanes (the median distance from a gate's register
