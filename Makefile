@@ -120,7 +120,7 @@ POWER_SOURCES := signoff/power_sources$(VARIANT).toml
 POWER_SOURCES_ARGS := --pitch 100.8 --width 10.0 --first VDD 50.4 --first VSS 100.8
 
 # the release that this commit builds, and its routed views
-VERSION := $(if $(VARIANT),1.3,1.4)
+VERSION := $(if $(VARIANT),1.3,1.6)
 RELEASE_DIR := $(BUILD_ROOT)/flow
 RELEASE_LOG := $(RELEASE_DIR)/logs/10_eco.log
 RELEASE_DB := $(RELEASE_DIR)/final.odb
