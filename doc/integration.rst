@@ -3,9 +3,10 @@ Integration notes
 
 ``bfe`` is handed over as one flat hard block on IHP SG13G2, with 605 signal pins on its four edges and its supplies VDD and VSS on TopMetal1 straps.
 The chip carries two engines, one per polarization channel, and the second reuses this database unchanged.
-The figures below come from the routed layout of release 1.4, which the flow of this commit builds, and each table or sentence names its run.
-Release 1.4 keeps the outline, the pins and their order, the macro places and the power grid of releases 1.0 to 1.2, so the abstract's boundary is unchanged, while its clock tree, placement and wiring are new.
-Its function at the ports is that of releases 1.1 and 1.2 (run records Release 1.2 and Release 1.4).
+The figures below come from the routed layout of release 1.6, which the flow of this commit builds, and each table or sentence names its run.
+Release 1.6 keeps the outline, the pins and their order, the macro places and the power grid of releases 1.0 to 1.4, so the abstract's boundary is unchanged.
+Its placement and wiring are release 1.4's up to detailed routing, and its ECO stage adds three repeaters to the echo_clk tree, which bring the tree's clock transition under the limit (run record Echo clock transition and clock run repeaters).
+Its function at the ports is that of releases 1.1 to 1.4 (run records Release 1.2 and Release 1.4).
 
 Views
 -----
@@ -189,7 +190,7 @@ The block takes half of it and leaves the other half to the chip's grid above th
      - run
    * - block, from the TopMetal2 crossings to the cells
      - 1 % (12 mV)
-     - 0.22 % (2.67 mV) on VDD and 0.21 % (2.47 mV) on VSS, typical corner, bench workload
+     - 0.22 % (2.60 mV) on VDD and 0.21 % (2.48 mV) on VSS, typical corner, bench workload
      - whole sign-off run that wrote runs/signoff.csv, fed at the 430 and 429 points of power_sources.toml
    * - chip, from its supplies to the crossings
      - 1 % (12 mV)
@@ -231,37 +232,39 @@ Each has its own tree inside the block, so the chip's tree ends at the block's c
      - spread (ns)
    * - core_clk
      - slow
-     - 1.813
-     - 2.177
-     - 0.364
+     - 1.891
+     - 2.336
+     - 0.444
    * - core_clk
      - typical
-     - 1.150
-     - 1.398
-     - 0.247
+     - 1.186
+     - 1.517
+     - 0.331
    * - core_clk
      - fast
-     - 0.758
-     - 0.941
-     - 0.183
+     - 0.794
+     - 1.063
+     - 0.269
    * - echo_clk
      - slow
-     - 1.202
-     - 1.407
-     - 0.205
+     - 1.451
+     - 1.784
+     - 0.333
    * - echo_clk
      - typical
-     - 0.788
-     - 0.926
-     - 0.138
+     - 0.981
+     - 1.233
+     - 0.253
    * - echo_clk
      - fast
-     - 0.547
-     - 0.642
-     - 0.095
+     - 0.702
+     - 0.900
+     - 0.199
 
 Shift mode reads the same figures, because it uses the same trees.
-The worst clock transition is 0.338 ns on core_clk and 0.408 ns on echo_clk, both at the slow corner (make clock-slew).
+Both clock checks extract the routed layout as sign-off does, with the kit's resistance for each via cut and the slow and fast corners' wire capacitance scaled by 1.12 and 0.88.
+The worst clock transition is 0.374 ns on core_clk and 0.325 ns on echo_clk, both at the slow corner, against the limit of 0.5 ns (make clock-slew).
+The echo_clk spread is the difference between the west input stage, the later, and the east output stage.
 The table macros' clock pins are fed from higher up the tree than their neighbours (plan, section Clock trees), so a table's clock is among the earliest of the block.
 
 Resets
@@ -380,7 +383,7 @@ It differs from the four-lane block where this table says, and is the same every
    :header-rows: 1
 
    * - item
-     - four-lane block (release 1.4)
+     - four-lane block (release 1.6)
      - derivative bfe_lanes2 (release 1.3)
    * - die
      - 2586.24 x 1625.40 um
@@ -404,7 +407,7 @@ It differs from the four-lane block where this table says, and is the same every
 Known weaknesses
 ----------------
 
-- bfe.spef does not match the sign-off command's extraction of the same layout (make handoff on the routed layout, against the typical SPEF of the sign-off run that wrote runs/signoff.csv). Summed over every capacitance and resistance entry it holds 923.5 pF against 897.4 pF, and 3.96 MOhm against 17.29 MOhm. On the layout of commit 9373e05 echo_clk alone read 0.173 pF and 280 Ohm against 0.152 pF and 720 Ohm. Sign-off sets the resistance of every cut layer before it extracts, and Via3 has none in the platform's technology LEF, but the whole difference has not been traced.
+- bfe.spef does not match the sign-off command's extraction of the same layout (make handoff on the routed layout of release 1.6, against the typical SPEF of the sign-off run that wrote runs/signoff.csv). Summed over every capacitance entry, couplings included, and every resistance entry, it holds 960.6 pF against 934.1 pF, and 4.07 MOhm against 17.68 MOhm. Its resistance is low at the vias: the hand-off extraction reads the layout database, which carries 2 ohm for each cut of Via1 to Via4, where the technology LEF and sign-off give 20 ohm, and the 749,753 such vias in the signal wiring of the final DEF make 13.5 MOhm at 18 ohm each, if each has one cut, of the 13.6 MOhm difference (run record Echo clock transition and clock run repeaters). The clock checks now extract as sign-off does; the hand-off extraction does not yet. The capacitance difference has not been traced.
 - The chip trial joins supplies only. No chip router has yet reached the signal pins through the openings in the obstructions, which abut each pin.
 - The grid builder places joints through an obstruction without a warning, so only the trial's own checks catch an abstract that closes a supply pin.
 - The insertion delays and the abstract's figures belong to this layout, and a new floorplan or strap pattern changes them.

@@ -274,6 +274,11 @@ A net that drives only tree buffers and clock gates is above the leaf level.
 It gets the grade's clock rule (0.40 um width and 0.42 um spacing) and is routed on Metal4 and Metal5 only, while the leaf nets use Metal2 to Metal5 at the default width.
 Where a trunk steps between Metal5 tracks beside a strap's rail via stack, the router can narrow the step to the default width to keep its spacing to the stack.
 The ECO stage finds such pieces away from the pins, closes each to routing on its layer and routes the net again until none is left (run record Clock trunk step beside a strap's via stack).
+The echo registers stand at the west and the east edge, so the builder puts the echo root mid-core, about 1,300 um from the echo_clk pin and from the branches on either side.
+In release 1.4 that root's net read 0.518 ns of transition at its far west branches at the slow corner, over the 0.5 ns limit (run record Echo clock transition and clock run repeaters).
+The ECO stage therefore gives each run of the echo tree above the registers that reaches farther than 700 um from its driver to a load a repeater, an sg13g2_buf_16 asked for halfway to the farthest load on its side and legalized to the nearest free rows, and routes the new nets with the clock rule.
+Release 1.6 has three, on the pin's net and on both sides of the root.
+The core_clk tree, whose runs reach up to 1,272 um with 0.37 ns at most, and the derivative's echo tree, with 0.34 ns at most, keep their trees as built.
 The constraints are read again once the tree is built, with propagated clocks, so that the port budgets count from the real clock arrival, and timing is then repaired.
 
 Every register keeps its cell and place once the tree is built (do-not-touch), because timing repair after the tree upsized registers in the bank channels, the legalizer moved them up to 110 um from their leaf buffers, and they became the tree's latest sinks by 0.2 ns with a clock transition of 0.41 ns at the typical corner.
@@ -305,14 +310,15 @@ The macros' clock pins take 0.1 ns of hold uncertainty in the layout stages alon
 That covers the seam table's inputs, which sign-off read 0.11 ns below the layout stages' figure, with the macro clock 0.2 ns behind the registers' clock.
 It does not cover the echo input registers, which sign-off reads 0.12 ns below the layout stages' figure, since their port budget counts from the clock of the east echo registers.
 Routing trial R failed hold there at the fast corner by 0.023 ns (run record Routing reserve).
-The release layouts pass there, but an ECO or a rebuild on these settings must check fast-corner hold at the echo input registers.
+The release layouts pass there, release 1.6 with +0.042 ns at the fast corner, but an ECO or a rebuild on these settings must check fast-corner hold at the echo input registers.
 Transition keeps a margin of 20 % and load one of 15 %, because sign-off scales the slow corner's capacitance by 1.12.
+After routing, the layout stages read the clock transitions a second time with the kit's resistance for each via cut, which their own timing leaves out, and the final stage stops on a clock pin over 0.4 ns, the limit less that margin.
 Sign-off read two transitions of trial R at 1.25 ns against the 1.2 ns limit, so the same ECO or rebuild must check data transitions too.
 Trial S gave the input port registers the macros' hold margin and raised the transition margin to 30 %, and its global route overflowed along the edge strips.
 
-The routed trees of release 1.4 have 1,022 nets above the leaf level.
-At the slow corner core_clk arrives at its registers and macro clock pins between 1.813 ns and 2.177 ns and echo_clk between 1.202 and 1.407 ns, with a worst clock transition of 0.338 and 0.408 ns, as ``make clock-latency`` and ``make clock-slew`` read.
-The echo_clk figure covers both echo stages, the west and the east one, whose arrivals differ by at most that spread of 0.205 ns.
+The routed trees of release 1.6 have 1,025 nets above the leaf level.
+At the slow corner core_clk arrives at its registers and macro clock pins between 1.891 ns and 2.336 ns and echo_clk between 1.451 and 1.784 ns, with a worst clock transition of 0.374 and 0.325 ns, as ``make clock-latency`` and ``make clock-slew`` read on wires extracted as sign-off extracts them.
+The echo_clk figure covers both echo stages, the west and the east one, whose arrivals differ by at most that spread of 0.333 ns, the west input stage's being the later.
 
 Memories
 --------
@@ -537,6 +543,7 @@ The estimates add up to about 31 mW, less the new gates' own power, against the 
 Release 1.2's layout took 154.2 mW in the sign-off power check, 38.9 mW below release 1.1, with the blender and the output buffer down from 25.0 to 3.7 mW and the tables from 20.8 to 13.5 mW (run record Release 1.2).
 A first layout with the gates beside their enable logic took 149.4 mW, and the gate copies beside their registers cost the difference in clock tree power (section Clock trees).
 Release 1.4 groups the registers of each gate more widely and takes 149.7 mW with the same RTL (run record Release 1.4).
+Release 1.6 takes 150.1 mW, since its ECO stage took the power recovery back after adding the echo tree's repeaters (run record Echo clock transition and clock run repeaters).
 The echo stages stay on their free clock, because the echo bus timing of the neighbours is fixed.
 The port registers of both streams stay on the free clock too, so that their clock arrival stays that of the tree's other sinks.
 No operand isolation was added, because the multipliers' inputs are registers that the gates already hold in idle cycles.

@@ -39,6 +39,32 @@ Each release is rebuilt and signed off from a checkout of its own commit, and on
 
 The run records of each release are listed in Runs.
 
+Release 1.6
+-----------
+
+Release 1.6 is a new database of the four-lane block.
+In release 1.4's layout two branch buffers of the echo_clk tree had 0.518 ns of clock transition at their inputs at the slow corner, over the constraints' limit of 0.5 ns (run record Echo clock transition and clock run repeaters).
+Neither sign-off's electrical check nor the project's own checks showed it, since sign-off reported the pins against the data limit of 1.2 ns, and the own clock checks took the vias at a tenth of the kit's resistance.
+The ECO stage now puts repeaters on every run of the echo tree longer than 700 um, three in all, on the routed database of release 1.4, which the flow rebuilds byte for byte up to the ECO stage.
+``make clock-slew`` and ``make clock-latency`` now extract the routed layout as sign-off does, and on release 1.4's layout ``make clock-slew`` fails with two pins over 0.5 ns.
+Release 1.6 reads 0.325 ns at worst on echo_clk and 0.374 ns on core_clk.
+The derivative stays release 1.3's database, which reads 0.343 ns at worst.
+The hand-off manifests name release 1.6 for bfe and 1.3 for bfe_lanes2.
+
+The record run ``make signoff SIGNOFF_ARGS=--record`` at commit 22e106b, whose final DEF has sha256 fcf4d7a62d87..., took 37 min 3 s, met the goals (150.11 mW, +0.346 ns, 7,408 cycles) and passed every own step::
+
+    SIGNOFF PASS bfe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff: 20 passed, 0 listed in signoff/pending, 0 failed
+
+Against release 1.4 the setup slack rose from +0.307 to +0.346 ns and the fast-corner hold slack fell from +0.061 to +0.042 ns, at the echo input registers.
+The ECO stage's power recovery was tried and taken back, since it left +0.156 ns of setup slack against the target of 0.2 ns, so the block takes 0.40 mW more than release 1.4.
+In a clean clone of 22e106b with an empty HOME, ``make signoff LANES=2 SIGNOFF_ARGS=--release`` took 32 min 12 s, rebuilt release 1.3's final DEF byte for byte (sha256 13df589aa070...) and ended::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bfe_lanes2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: 35 passed, 0 listed in signoff/pending, 0 failed
+
 Release 1.5
 -----------
 
@@ -438,13 +464,13 @@ Known weaknesses
 ----------------
 
 * Four mutants survive the sign-off bench, which may not look inside the design. Bound checks in the simulator catch three. The fourth (98) is proved equivalent to the design by ``make beat-count-equivalence``, in two halves that cover the packet decoder and the blender, the only reader of the signal that the mutant changes (run record Coverage and mutants).
-* The gated branches widened the spread of core_clk's arrivals from 0.18 ns before the clock gates to 0.39 ns in release 1.2 and 0.36 ns in release 1.4.
+* The gated branches widened the spread of core_clk's arrivals from 0.18 ns before the clock gates to 0.39 ns in release 1.2 and 0.36 ns in release 1.4, as the clock checks then read them. Extracted as sign-off extracts them, the spread is 0.44 ns in releases 1.4 and 1.6, against the specification's 0.6 ns.
 * The clock gate copies beside their registers cost 0.6 mW of clock tree power against gates beside their enable logic (14.5 mW against 13.9 mW), because the part of the tree that always runs reaches all 340 gates. A reach of 200 um gave the least clock tree power of the reaches tried (run record Release 1.4).
 * Table 0's clock stays where the tree put it, within 0.05 ns of the earliest register, and the ECO stage moves a table clock only while the tree's late arrivals stay within 0.5 ns, which a wider gate reach of 250 um broke.
 * The project's equivalence run folds the 229 gate copies into their originals before the checker, which found no partner for them. The fold itself checks that each copy's pins reach its original's nets.
 * Metal3 keeps 0.05 of its global-route reserve for ECOs instead of 0.1, to clear one track of overflow at the east bank channel mouth.
 * The power figures rest on the SRAM macros' typical-only power model and leave glitches out.
-* The kit's extraction rules are nominal only, so the hand-off SPEF is nominal, and it differs from the sign-off command's own extraction of the same layout.
+* The kit's extraction rules are nominal only, so the hand-off SPEF is nominal, and it differs from the sign-off command's own extraction of the same layout. Its via resistance comes from the layout database, 2 ohm for each cut of Via1 to Via4 where the technology LEF and sign-off give 20 ohm (Integration notes, section Known weaknesses).
 * The LEF abstract has been joined to chip TopMetal2 straps by the grid builder in a trial, but no chip router has reached its signal pins.
 * The scan capture test runs 128 random patterns without cell delays. No ATPG tool is installed, so no stuck-at or transition fault coverage is known, and 10 registers of the four-lane block never captured both values (run record Scan capture).
 * The scan capture test compares the routed netlist with the synthesized one, so a fault that both share, in the RTL or in synthesis, is not found by the compare. Only the reset pins and the memory enables are checked against the specification directly.
@@ -455,4 +481,7 @@ Known weaknesses
 * Global routing finds one Metal4 cell below the south-east corner of bank 3 full in every four-lane layout, and at gate reaches of 150 and 300 um it ended one track over there (run record Release 1.4). The layout of release 1.4 routes with no overflow.
 * The netlist simulations of tests/checks and tests/scan, and their fault targets, check that the routed or placed netlist exists but do not rebuild it, so after a source change they run on the last layout until ``make final`` or ``make place`` has run. CI and ``make signoff`` build the layout first.
 * The run record Release 1.2 gives 1,484 nets above the leaf level in its power section and 1,477 in its clock table, which ``make clock-layers`` read. The first figure was not traced.
+* The layout stages time the design with the platform's RC settings, which leave the vias almost without resistance, and with the layout tool's extractor, which gives the 0.40 um clock trunks less resistance than sign-off's. Only their routed clock report reads the kit's via resistance. The setup and hold margins of the plan (section Clock trees) cover the rest of the difference to sign-off as measured.
+* Sign-off's electrical check passed the layout of release 1.4 with two echo_clk pins at 0.518 ns, over the constraints' clock transition limit of 0.5 ns, and reported them against the data limit of 1.2 ns. Only ``make clock-slew`` holds clock pins to 0.5 ns (run record Echo clock transition and clock run repeaters).
+* The echo tree's repeaters make its west input stage the later one: echo_clk's arrivals spread by 0.333 ns at the slow corner, and sign-off's worst fast-corner hold slack, at the echo input registers, is +0.042 ns, against +0.061 ns in release 1.4. The legalizer put the repeaters 220 to 330 um from the halfway points that the ECO stage asked for, since those lie in the macro columns.
 * ``make release-compare`` needs the checkout's history, since it takes the RTL of release 1.1 from git, so it runs in ``make signoff`` and not in CI.

@@ -289,3 +289,12 @@ Area is standard-cell area, without the 1.33 mm2 of macros.
      -
      -
      -
+   * - :doc:`clock_runs`
+     - 22e106b
+     - release 1.6 layout, echo tree repeaters in the ECO stage, and its record run
+     - +0.346 (func, slow)
+     - 0
+     - +0.342 / +0.042 (func)
+     - 0
+     - 0
+     - 1.598

@@ -3,19 +3,19 @@ bfe,bench_cycles,57444
 bfe,bench_line_interval_cycles,7408
 bfe,bench_steady_end_ns,285012
 bfe,bench_steady_start_ns,107220
-bfe,cell_area_um2,1.59162e+06
+bfe,cell_area_um2,1.59826e+06
 bfe,core_area_um2,4.11271e+06
 bfe,die_area_um2,4.20367e+06
 bfe,excepted_endpoints,8
 bfe,exceptions,8
-bfe,hold_slack_ns,0.061357
+bfe,hold_slack_ns,0.04187
 bfe,max_delays_ns,18
 bfe,period_ns,8
-bfe,power_mw,149.711
-bfe,setup_slack_ns,0.30739
+bfe,power_mw,150.108
+bfe,setup_slack_ns,0.345704
 bfe,synth_cells,75319
 bfe,timed_endpoints,53862
-bfe,wire_length_um,5.98468e+06
+bfe,wire_length_um,5.98419e+06
 bfe_lanes2,bench_cycles,100452
 bfe_lanes2,bench_line_interval_cycles,14576
 bfe_lanes2,bench_steady_end_ns,518484
