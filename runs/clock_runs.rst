@@ -54,6 +54,8 @@ On the layout of release 1.4, ``make clock-slew CLOCK_DB=... CLOCK_DEF=...`` fai
 On the same layout ``make clock-latency`` reads core_clk from 1.889 to 2.333 ns (spread 0.444 ns) and echo_clk from 1.410 to 1.666 ns (0.256 ns) at the slow corner, against 1.813 to 2.177 ns and 1.202 to 1.407 ns with the old extraction.
 The spreads stay within 0.6 ns, and the insertion delay within 3.0 ns.
 ``make clock-slew-fault`` still fails on its weak trunk buffer, as it must.
+Both readings take the resistance of each cut layer from the technology LEF and stop on a cut layer without one.
+With the RESISTANCE line of Via3 taken out of a copy of the LEF, the clock checks' extraction stopped with ``kit_cut_resistance: no RESISTANCE for the cut layers Via3`` and wrote no SPEF, and the routing stage stopped with the same message at its clock report.
 
 The layout stages' clock report after routing now reads the slews on a second extraction with the LEF's via resistance, and counts the pins over the clock limit less the data transition margin of 20 %, 0.40 ns.
 On the release 1.4 layout it reads 0.442 ns on echo_clk with five pins over 0.40 ns, so the final stage, which stops on any such pin, would have stopped there.
