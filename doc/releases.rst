@@ -12,6 +12,10 @@ Each release is rebuilt and signed off from a checkout of its own commit, and on
      - commit
      - change
      - command in a checkout of the commit
+   * - 1.6
+     - d8f47ab
+     - repeaters on the echo_clk tree, whose clock transition was over 0.5 ns, on the four-lane database, and clock checks that extract the layout as sign-off does, beside the derivative of release 1.3
+     - ``make signoff SIGNOFF_ARGS=--release`` (four-lane) and ``make signoff LANES=2 SIGNOFF_ARGS=--release`` (derivative)
    * - 1.5
      - 670f0ef
      - a scan capture test of both routed netlists and fault targets that check their fault is planted, on the databases of releases 1.4 and 1.3
@@ -58,12 +62,53 @@ The record run ``make signoff SIGNOFF_ARGS=--record`` at commit 22e106b, whose f
 
 Against release 1.4 the setup slack rose from +0.307 to +0.346 ns and the fast-corner hold slack fell from +0.061 to +0.042 ns, at the echo input registers.
 The ECO stage's power recovery was tried and taken back, since it left +0.156 ns of setup slack against the target of 0.2 ns, so the block takes 0.40 mW more than release 1.4.
-In a clean clone of 22e106b with an empty HOME, ``make signoff LANES=2 SIGNOFF_ARGS=--release`` took 32 min 12 s, rebuilt release 1.3's final DEF byte for byte (sha256 13df589aa070...) and ended::
+In a clean clone of 22e106b with an empty HOME, ``make signoff LANES=2 SIGNOFF_ARGS=--release`` took 32 min 12 s, rebuilt release 1.3's final DEF byte for byte and gave SIGNOFF PASS with its 35 own steps passed.
+Commit d8f47ab then made a cut layer without a resistance in the technology LEF stop the clock readings; both final DEFs come out byte for byte the same at it.
+
+Release 1.6 is commit d8f47ab.
+Each run below ran in a clean clone of that commit with an empty HOME.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time
+     - result
+   * - ``make signoff SIGNOFF_ARGS=--release``
+     - 38 min 12 s
+     - final DEF byte for byte that of the record run (sha256 fcf4d7a62d87...), goals and record met, 20 own steps passed
+   * - ``make signoff LANES=2 SIGNOFF_ARGS=--release``
+     - 29 min 3 s
+     - final DEF byte for byte that of release 1.3 (sha256 13df589aa070...), goals and record met, 35 own steps passed
+   * - ``bash .ci/run``
+     - 17 min 31 s
+     - three lists side by side, 0 listed and 0 failed in each
+
+The two sign-off runs ran side by side, and CI ran after them.
+The four-lane sign-off ended::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    power-split-fault: the split failed on the changed instance power, as it must
+    signoff: 20 passed, 0 listed in signoff/pending, 0 failed
+
+The derivative's ended::
 
     PASS  goals        4 of 4 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS bfe_lanes2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    power-split-fault: the split failed on the changed instance power, as it must
     signoff: 35 passed, 0 listed in signoff/pending, 0 failed
+
+and CI ended::
+
+    [bfe_lanes2] ci: 24 passed, 0 listed in signoff/pending, 0 failed
+    [bfe] [rtl] ci: 17 passed, 0 listed in signoff/pending, 0 failed
+    [bfe] [layout] ci: 36 passed, 0 listed in signoff/pending, 0 failed
+
+In the four-lane run ``make clock-slew`` read 0.325 ns on echo_clk and 0.374 ns on core_clk at the slow corner, and in the derivative's 0.343 and 0.280 ns.
+The kit's density rules, the extra DRC rules and any check inside the SRAM macros were not run on this layout.
 
 Release 1.5
 -----------
