@@ -108,7 +108,8 @@ and CI ended::
     [bfe] [layout] ci: 36 passed, 0 listed in signoff/pending, 0 failed
 
 In the four-lane run ``make clock-slew`` read 0.325 ns on echo_clk and 0.374 ns on core_clk at the slow corner, and in the derivative's 0.343 and 0.280 ns.
-The kit's density rules, the extra DRC rules and any check inside the SRAM macros were not run on this layout.
+The kit's extra DRC rules passed with no marker on a copy of the release layout in 4,652 s (run record Extra DRC rules).
+The density rules and any check inside the SRAM macros were not run.
 
 Release 1.5
 -----------

@@ -64,3 +64,12 @@ On a copy of release 1.4's layout (final DEF sha256 06612a7b..., the layout of t
             note: density was not checked
 
 It ran beside the layout trials, the record run and CI of release 1.4.
+
+On a copy of release 1.6's layout (final DEF sha256 fcf4d7a62d87..., the record run's of commit 22e106b), ``signoff run signoff/bfe_extra_rules.toml --only drc -D layout=COPY -j 3`` at commit f0ff67c took 4,652 s, the maximal deck alone 4,073 s, and passed with no marker:
+
+::
+
+    Number of DRC errors for maximum rule set: 0
+    PASS  drc          3 of 3 items passed, 4652 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
