@@ -145,7 +145,7 @@ Closure review
      - fix
      - covered by
    * - 21
-     - Global routing at a reserve of 0.3 on Metal2 and Metal3 and 0.15 above overflows by 739 tracks at the west overlap channel's mouth, the west edge strip and the bank channel mouths, so it no longer predicts detailed routing and leaves no room for an ECO.
+     - Global routing of the layout of commit d23d9f0, at a reserve of 0.3 on Metal2 and Metal3 and 0.15 above, overflows by 739 tracks at the west overlap channel's mouth, the west edge strip and the bank channel mouths, so it no longer predicts detailed routing and leaves no room for an ECO.
      - medium
      - The seam table moves to the east column with a channel of its own, the middle of each bank channel has no rows, the edge strips are 40 um and the straps 16 um at 100.8 um. The plan derives the reserve, and the global route stage stops on any overflow at it.
      - run record Routing reserve; the global route stage of ``make final``

@@ -470,8 +470,8 @@ Global routing keeps a reserve of capacity on every signal layer and must end wi
      - 0.10
      - 0.20, pin access: the landing of each cell pin
    * - Metal3
-     - 0.30
-     - 0.10
+     - 0.25
+     - 0.05
      - 0.20, pin access: the first jogs out of the pins
    * - Metal4
      - 0.15

@@ -514,7 +514,7 @@ Known weaknesses
 * The clock gate copies beside their registers cost 0.6 mW of clock tree power against gates beside their enable logic (14.5 mW against 13.9 mW), because the part of the tree that always runs reaches all 340 gates. A reach of 200 um gave the least clock tree power of the reaches tried (run record Release 1.4).
 * Table 0's clock stays where the tree put it, within 0.05 ns of the earliest register, and the ECO stage moves a table clock only while the tree's late arrivals stay within 0.5 ns, which a wider gate reach of 250 um broke.
 * The project's equivalence run folds the 229 gate copies into their originals before the checker, which found no partner for them. The fold itself checks that each copy's pins reach its original's nets.
-* Metal3 keeps 0.05 of its global-route reserve for ECOs instead of 0.1, to clear one track of overflow at the east bank channel mouth.
+* Metal3 keeps 0.05 of its global-route reserve for ECOs, half the share of the other signal layers, so that global routing clears the east bank channel mouth without overflow.
 * The power figures rest on the SRAM macros' typical-only power model and leave glitches out.
 * The kit's extraction rules are nominal only, so the hand-off SPEF is nominal, and it differs from the sign-off command's own extraction of the same layout. Its via resistance comes from the layout database, 2 ohm for each cut of Via1 to Via4 where the technology LEF and sign-off give 20 ohm (Integration notes, section Known weaknesses).
 * The LEF abstract has been joined to chip TopMetal2 straps by the grid builder in a trial, but no chip router has reached its signal pins.

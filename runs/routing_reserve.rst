@@ -3,8 +3,9 @@ Routing reserve
 
 Global routing of the layout of commit d23d9f0 ran with a reserve of 0.1 on Metal2 and none on Metal3 to Metal5.
 Detailed routing was clean, but global routing no longer predicted it, and the block had no room left for an ECO or a derivative.
-The floorplan and the grid were redesigned inside the locked outline until global routing ended without overflow at the reserve that the plan now derives: 0.30 on Metal2 and Metal3 and 0.15 on Metal4 and Metal5.
+The floorplan and the grid were redesigned inside the locked outline until global routing ended without overflow at the reserve that the plan then derived: 0.30 on Metal2 and Metal3 and 0.15 on Metal4 and Metal5.
 Every attempt was judged by a global route of the placed design with its clock trees, held to the design's tracks, at that reserve.
+From release 1.2 on, the reserve on Metal3 is 0.25, of which 0.05 is for ECOs (run record Release 1.2, and the design plan, section Floorplan).
 
 The figure of 19.5 % off the tracks
 -----------------------------------
